@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 include flow/flow.mk
 
-.PHONY: help test model-test cases bench-check early-check signoff
+.PHONY: help test model-test cases bench-check early-check signoff signoff-run
 
 help:
 	@echo "make test         the checks that CI runs"
@@ -32,5 +32,10 @@ bench-check:
 early-check: place
 	$(SIGNOFF) run signoff/pcu.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
+# The whole sign-off from a clean checkout: the flow to GDS, the hand-off views, the project's own
+# checks and every check of signoff in both modes.
 signoff:
-	@echo "the routed flow and full sign-off are not in this release yet"; exit 1
+	bash scripts/run_signoff.sh
+
+signoff-run: finish
+	$(SIGNOFF) run signoff/pcu.toml --out build/signoff/pcu

@@ -56,10 +56,20 @@ export REMOVE_ABC_BUFFERS = 1
 # placement
 export PLACE_DENSITY     = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PCU_ROOT)/flow/supply_check.tcl
+export PRE_RESIZE_TCL    = $(PCU_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PCU_ROOT)/flow/placed_supply_check.tcl
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
+# A BUFx12 tree with a BUFx24 root, levels balanced across the clock gates.
+export PRE_CTS_TCL       = $(PCU_ROOT)/flow/clock_tree.tcl
+export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list {BUFx12_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(PCU_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
+# routing
+export MIN_CLK_ROUTING_LAYER = M4

@@ -32,14 +32,20 @@ SYNTH_INPUTS := $(PCU_SOURCES) $(addprefix $(PCU_ROOT)/flow/,sources.mk synth.tc
 CONSTRAINT_INPUTS := $(PCU_ROOT)/constraints/pcu.sdc $(PCU_ROOT)/flow/constraints_check.tcl
 FLOORPLAN_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl plan.tcl pins.tcl scan_replace.tcl macros.tcl pdn.tcl pdn_finish.tcl supply_check.tcl) \
   $(PCU_ROOT)/scripts/check_floorplan.tcl
-PLACE_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl supply_check.tcl placed_supply_check.tcl report_placed.tcl) $(PCU_ROOT)/scripts/check_floorplan.tcl
+PLACE_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl supply_check.tcl scan_stitch.tcl placed_supply_check.tcl report_placed.tcl) \
+  $(PCU_ROOT)/scripts/check_floorplan.tcl
+CTS_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl clock_tree.tcl post_cts.tcl)
+ROUTE_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl)
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-test flow-clean FORCE
+.PHONY: synth floorplan place cts route finish check-floorplan check-floorplan-test flow-clean FORCE
 FORCE:
 
 synth: $(FLOW_WORK)/constraints.done
 floorplan: $(FLOW_WORK)/floorplan.done
 place: $(FLOW_WORK)/place.done
+cts: $(FLOW_WORK)/cts.done
+route: $(FLOW_WORK)/route.done
+finish: $(FLOW_WORK)/finish.done
 
 $(FLOW_WORK)/stamps/synth: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),design sources|libraries|synthesis,$(PCU_SOURCE_KIND) $(FLOW_DONT_USE))
@@ -52,6 +58,12 @@ $(FLOW_WORK)/stamps/floorplan: FORCE
 
 $(FLOW_WORK)/stamps/place: FORCE
 	$(call content_stamp,$(PLACE_INPUTS),libraries|placement)
+
+$(FLOW_WORK)/stamps/cts: FORCE
+	$(call content_stamp,$(CTS_INPUTS),libraries|clock tree)
+
+$(FLOW_WORK)/stamps/route: FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),libraries|routing)
 
 # synthesis
 $(FLOW_WORK)/synth.done: $(FLOW_WORK)/stamps/synth
@@ -84,24 +96,58 @@ $(FLOW_WORK)/place.done: $(FLOW_WORK)/floorplan.done $(FLOW_WORK)/stamps/place
 	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_7_report_placed
 	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_6_check_floorplan \
-	  PCU_CHECK_DB=$(FLOW_RESULTS)/3_place.odb
+	  PCU_CHECK_DB=$(FLOW_RESULTS)/3_place.odb PCU_CHECK_SCAN=1
+	@touch $@
+
+# clock tree, with the timing repair of POST_CTS_TCL
+$(FLOW_WORK)/cts.done: $(FLOW_WORK)/place.done $(FLOW_WORK)/stamps/cts
+	$(ORFS) do-cts
+	@touch $@
+
+# global route with its repair, detailed route and filler cells
+$(FLOW_WORK)/route.done: $(FLOW_WORK)/cts.done $(FLOW_WORK)/stamps/route
+	$(ORFS) do-route
+	@touch $@
+
+# final report, netlist, parasitics and GDS
+$(FLOW_WORK)/finish.done: $(FLOW_WORK)/route.done
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 	@touch $@
 
 check-floorplan: $(FLOW_WORK)/place.done
 	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_6_check_floorplan \
-	  PCU_CHECK_DB=$(FLOW_RESULTS)/3_place.odb
+	  PCU_CHECK_DB=$(FLOW_RESULTS)/3_place.odb PCU_CHECK_SCAN=1
 
-# The check must fail on a placed database with one geometry pin moved to the east edge.
+# The check must fail on a placed database with one geometry pin moved to the east edge, and on
+# one with a scan flop taken off its chain.
 check-floorplan-test: $(FLOW_WORK)/place.done
-	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/tests/cases/moved_pin.tcl RUN_LOG_NAME_STEM=3_7_moved_pin \
-	  PCU_CHECK_DB=$(FLOW_RESULTS)/3_place.odb PCU_BROKEN_DB=$(FLOW_RESULTS)/3_place_moved_pin.odb
-	if $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_8_check_moved_pin \
-	  PCU_CHECK_DB=$(FLOW_RESULTS)/3_place_moved_pin.odb; then \
-	  echo "check_floorplan passed a moved pin"; exit 1; \
-	else \
-	  echo "check_floorplan failed on the moved pin, as it must"; \
-	fi
+	for case in moved_pin broken_chain; do \
+	  $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/tests/cases/$$case.tcl RUN_LOG_NAME_STEM=3_7_$$case \
+	    PCU_CHECK_DB=$(FLOW_RESULTS)/3_place.odb PCU_BROKEN_DB=$(FLOW_RESULTS)/3_place_$$case.odb || exit 1; \
+	  if $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_8_check_$$case \
+	    PCU_CHECK_DB=$(FLOW_RESULTS)/3_place_$$case.odb PCU_CHECK_SCAN=1; then \
+	    echo "check_floorplan passed the case $$case"; exit 1; \
+	  else \
+	    echo "check_floorplan failed on the case $$case, as it must"; \
+	  fi; \
+	done
 
 flow-clean:
 	rm -rf $(FLOW_WORK) $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_BUILD)/objects/asap7/pcu/$(PCU_SOURCE_KIND) \
 	  $(FLOW_BUILD)/reports/asap7/pcu/$(PCU_SOURCE_KIND)
+
+# hand-off views
+# Each corner's timing view is written in an openroad session of its own, because with both
+# corners loaded the fast view took the slow clock-to-output delays.
+HANDOFF := $(PCU_ROOT)/build/handoff
+.PHONY: handoff
+handoff: $(FLOW_WORK)/finish.done
+	for corner in slow fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	done
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/
+	cp $(FLOW_RESULTS)/pcu.lef $(FLOW_RESULTS)/pcu_slow.lib $(FLOW_RESULTS)/pcu_fast.lib $(HANDOFF)/
+	cp $(PCU_ROOT)/constraints/pcu.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)

@@ -2,7 +2,7 @@
 
 # ASAP7 has no scan twin of DFFHQx4, which synthesis is kept from using, and its scan flops have
 # no asynchronous reset, so the reset synchronizers stay plain, as do the other synchronizers.
-# Until the chains are stitched by placement, each flop's scan input takes its own output.
+# Each scan input takes its own output until the chains are stitched after global placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
@@ -41,6 +41,20 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# clock gates
+# Synthesis ties the test enable of the leaf gates that it infers low. Every gate takes scan_en,
+# so that shift clocks every scan flop.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] ne $scan_enable} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+  }
+  incr gates
+}
+
 set left {}
 foreach inst [$block getInsts] {
   if {[regexp {^DFFHQ} [[$inst getMaster] getName]] && [$inst getName] ni $kept} {
@@ -50,4 +64,5 @@ foreach inst [$block getInsts] {
 if {[llength $left]} {
   error "scan_replace: [llength $left] plain flops left, first [lrange $left 0 4]"
 }
+puts "scan_replace: $gates clock gates on scan_en"
 puts "scan_replace: $swapped flops swapped to scan flops, synchronizers kept plain: [lsort $kept]"

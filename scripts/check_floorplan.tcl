@@ -214,17 +214,106 @@ if {$high_wires} {
 }
 
 # scan chains
-if {[info exists ::env(PCU_CHECK_SCAN)] && $::env(PCU_CHECK_SCAN)} {
-  set stitched 0
-  foreach inst $cells {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set iterm [$inst findITerm SI]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      incr stitched
+# Each chain is traced back from its scan output, through buffers and inverters, from flop to flop
+# over the scan inputs, to its scan input. Every scan flop must lie on exactly one chain, and a
+# chain must keep to one clock domain.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
-  if {!$stitched} {
-    lappend faults "scan chains: not yet stitched"
+  return ""
+}
+
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return "undriven"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return "$master"
+    }
+  }
+  return "too deep"
+}
+
+if {[info exists ::env(PCU_CHECK_SCAN)] && $::env(PCU_CHECK_SCAN)} {
+  set scan_flops 0
+  foreach inst $cells {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+  set on_chain [dict create]
+  for {set index 0} {$index < 8} {incr index} {
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    if {$scan_out eq "NULL" || $scan_in eq "NULL"} {
+      lappend faults "scan chain $index: no scan port"
+      continue
+    }
+    set net [$scan_out getNet]
+    set members {}
+    set domains {}
+    set reached 0
+    while {[llength $members] <= $scan_flops} {
+      if {$net eq [$scan_in getNet]} {
+        set reached 1
+        break
+      }
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        lappend faults "scan chain $index: net [$net getName] has no driver"
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master]} {
+        lappend members [$inst getName]
+        lappend domains [clock_port [[$inst findITerm CLK] getNet]]
+        set net [[$inst findITerm SI] getNet]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set net [[$inst findITerm A] getNet]
+      } else {
+        lappend faults "scan chain $index: reaches $master [$inst getName], not a scan flop or buffer"
+        break
+      }
+      if {$net eq "NULL"} {
+        lappend faults "scan chain $index: [$inst getName] has an open input"
+        break
+      }
+    }
+    if {!$reached} {
+      lappend faults "scan chain $index: scan_in\[$index\] not reached"
+      continue
+    }
+    set domains [lsort -unique $domains]
+    if {[llength $domains] != 1 || [lindex $domains 0] ni {clk hclk}} {
+      lappend faults "scan chain $index: clock domains {$domains}"
+    }
+    foreach name $members {
+      if {[dict exists $on_chain $name]} {
+        lappend faults "scan chain $index: $name is also on chain [dict get $on_chain $name]"
+      }
+      dict set on_chain $name $index
+    }
+    puts "scan chain $index: [llength $members] flops on $domains"
+  }
+  set missing [expr {$scan_flops - [dict size $on_chain]}]
+  if {$missing} {
+    lappend faults "scan chains: $missing of $scan_flops scan flops are on no chain"
   }
 } else {
   puts "scan chains: not checked, PCU_CHECK_SCAN is not set"

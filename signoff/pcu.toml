@@ -2,10 +2,22 @@ include = "signoff/pcu.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final database by default; an earlier stage can be judged while working (-D stage=3_place).
+[vars]
+stage = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/pcu/base/1_synth.v"
-odb = "build/flow/results/asap7/pcu/base/6_final.odb"
+synth = "build/flow/results/asap7/pcu/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/pcu/base/$stage.odb"
 gds = "build/flow/results/asap7/pcu/base/6_final.gds"
+
+# Scan flops replace plain flops at the floorplan, and the chains are stitched after global
+# placement, so the scan ports and every SI and SE pin are wired in the layout only.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and clock-gate test enables are wired by the flow after synthesis"
 
 [[mode]]
 name = "func"
@@ -32,3 +44,50 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 workload = "test=workload"
 from_ns = "load_from_ns"
 to_ns = "load_to_ns"
+
+# clock-domain crossings
+# Configuration moves between the domains by a four-phase handshake: a request and an acknowledge,
+# each through a two-flop synchronizer, and payloads held stable while the handshake qualifies them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.hs_req", "u_config_sync.hs_ack"]
+reason = "handshake request into the compute domain and acknowledge into the fabric domain, two flops each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.hs_payload"]
+to = ["u_config_sync.data_q", "u_config_sync.index_q", "u_config_sync.last_q", "u_config_sync.write_q"]
+reason = "write payload held from the request until the acknowledge; captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.hs_rdata"]
+to = ["u_ahb_regs.ahb_hrdata"]
+reason = "read data held from the acknowledge until the request falls; captured on the synchronized acknowledge"
+
+# Each reset is asserted asynchronously and released through a two-flop reset synchronizer in the
+# domain that it reaches. Scan mode bypasses the synchronizers, so the entries hold in func only.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_compute_reset.meta_q", "u_compute_reset.sync_q", "u_fabric_sees_compute_reset.meta_q", "u_fabric_sees_compute_reset.sync_q"]
+modes = ["func"]
+reason = "compute reset, released in the compute domain and, for the fabric's view of it, in the fabric domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_compute_sees_fabric_reset.meta_q", "u_compute_sees_fabric_reset.sync_q"]
+modes = ["func"]
+reason = "fabric reset as seen by the compute domain, released there through its own synchronizer"
+
+# inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ differ only in bit 0 of htrans, and both start a transfer"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has these bits: the scissor fields are bits 13:0 and 29:16, and the others are narrower"

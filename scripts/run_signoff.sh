@@ -1,0 +1,22 @@
+#!/usr/bin/env bash
+# Builds the block from its sources to GDS, runs the project's own checks on the final layout,
+# then the whole sign-off in both modes, and ends with one summary line.
+set -u
+cd "$(dirname "$0")/.."
+source scripts/steps.sh
+
+step flow make --no-print-directory finish
+step handoff make --no-print-directory handoff
+
+# own checks on the final layout, each with its bad input
+step scan-shift make --no-print-directory scan-sim
+step scan-shift-fails-on-bad-input make --no-print-directory scan-sim-test
+step four-state make --no-print-directory four-state
+step four-state-fails-on-bad-input make --no-print-directory four-state-test
+step figures make --no-print-directory figures
+step figures-fail-on-bad-input make --no-print-directory figures-test
+
+# sign-off
+step signoff make --no-print-directory signoff-run
+
+summary
