@@ -55,6 +55,17 @@ set ahb_outputs  [get_ports -filter "direction == output" ahb_*]
 set scan_inputs  [get_ports -filter "direction == input" scan_*]
 set scan_outputs [get_ports -filter "direction == output" scan_*]
 
+# Scan chains 0 to 6 are on clk and chain 7 on hclk. scan_en and scan_mode reach both domains.
+set scan_controls [get_ports {scan_en scan_mode}]
+set compute_chain_ports {}
+for {set chain 0} {$chain < 7} {incr chain} {
+  lappend compute_chain_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set compute_scan_in  [get_ports -filter "direction == input" $compute_chain_ports]
+set compute_scan_out [get_ports -filter "direction == output" $compute_chain_ports]
+set fabric_scan_in   [get_ports {scan_in[7]}]
+set fabric_scan_out  [get_ports {scan_out[7]}]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 if {$shift} {
@@ -117,15 +128,17 @@ if {$shift} {
   set_input_delay {*}$compute -min 0 [get_ports rst_n]
 
   # test ports, 40% of each clock's period
-  # The chains of both clocks share the test ports, so they are timed against both.
-  set_input_delay {*}$compute -max [expr {0.4 * $compute_period}] $scan_inputs
-  set_input_delay {*}$compute -min 0 $scan_inputs
-  set_input_delay {*}$fabric -max [expr {0.4 * $fabric_period}] -add_delay $scan_inputs
-  set_input_delay {*}$fabric -min 0 -add_delay $scan_inputs
-  set_output_delay {*}$compute -max [expr {0.4 * $compute_period}] $scan_outputs
-  set_output_delay {*}$compute -min 0 $scan_outputs
-  set_output_delay {*}$fabric -max [expr {0.4 * $fabric_period}] -add_delay $scan_outputs
-  set_output_delay {*}$fabric -min 0 -add_delay $scan_outputs
+  # Each chain's ports are timed against its own clock, and the test controls against both.
+  set_input_delay {*}$compute -max [expr {0.4 * $compute_period}] [concat $scan_controls $compute_scan_in]
+  set_input_delay {*}$compute -min 0 [concat $scan_controls $compute_scan_in]
+  set_input_delay {*}$fabric -max [expr {0.4 * $fabric_period}] -add_delay $scan_controls
+  set_input_delay {*}$fabric -min 0 -add_delay $scan_controls
+  set_input_delay {*}$fabric -max [expr {0.4 * $fabric_period}] $fabric_scan_in
+  set_input_delay {*}$fabric -min 0 $fabric_scan_in
+  set_output_delay {*}$compute -max [expr {0.4 * $compute_period}] $compute_scan_out
+  set_output_delay {*}$compute -min 0 $compute_scan_out
+  set_output_delay {*}$fabric -max [expr {0.4 * $fabric_period}] $fabric_scan_out
+  set_output_delay {*}$fabric -min 0 $fabric_scan_out
 
   # rst_n is asserted asynchronously and released through the reset synchronizers, so we
   # bound its paths to one compute period beyond its external delay and drop their hold checks.
@@ -138,12 +151,18 @@ if {$shift} {
     -from [get_ports hresetn] -to [get_clocks clk]
 
   if {$mode eq "flow"} {
-    # With scan_en free, the test ports reach the registers of the other clock as well, under
-    # the same rule.
-    set_max_delay [expr {0.4 * $compute_period + $compute_period}] -ignore_clock_latency \
-      -from [get_clocks clk] -through $scan_inputs -to [get_clocks hclk]
-    set_max_delay [expr {0.4 * $fabric_period + $compute_period}] -ignore_clock_latency \
-      -from [get_clocks hclk] -through $scan_inputs -to [get_clocks clk]
+    # The scan inputs switch only in shift, whose period is over five compute periods, so the flow
+    # gives their paths five cycles for setup and keeps hold at the launch edge. Their hold paths
+    # are the ones that shift needs repaired.
+    set_multicycle_path -setup 5 -from $scan_inputs
+    set_multicycle_path -hold 4 -from $scan_inputs
+
+    # With scan_en free, the test controls reach the registers of the other clock as well, under
+    # the same shift period.
+    set_max_delay [expr {5 * $compute_period}] -ignore_clock_latency \
+      -from [get_clocks clk] -through $scan_controls -to [get_clocks hclk]
+    set_max_delay [expr {5 * $compute_period}] -ignore_clock_latency \
+      -from [get_clocks hclk] -through $scan_controls -to [get_clocks clk]
   }
 }
 

@@ -216,12 +216,40 @@ is on the free clock behind a leaf gate enabled by the input register's valid bi
 descriptor while the block is empty still enters snap at edge 1. The ungated remainder is the input registers, queue
 pointers, full bits, the enable flops and the synchronizers.
 
+Clock tree
+----------
+
+Both clocks enter on a buffer placed at their pins, because the port is specified with a small driver. On ``clk``
+the root buffer drives the three coarse gates, which sit beside it on the south edge with their enable flops, and a
+second buffer that feeds the rest of the tree. The coarse gates therefore take the clock a few tens of picoseconds
+after the pin, and each enable travels a few microns from its flop. The tree builder then builds one tree below
+each gate and below the second buffer, from BUFx12 cells with BUFx24 roots, estimated on M5 and routed on M4 to M7.
+Synthesis gives the leaf gates the smallest clock gate, so the flow takes them two sizes up (ICGx3) before the tree
+is built.
+
+The tree builder balances macros and clock gates on trees of their own, and on its own it clocked the macros well
+ahead of the registers. The memory clock pins are therefore taken off the clock nets before the tree is built and
+joined afterwards to the leaf net nearest to each pin below the net that they came from, so that a memory is
+clocked with the registers around it. The two bank gates of the record store clock only memories, and their enable
+follows ``rast_ready``, which arrives 400 ps into the cycle. Each bank gate is joined the same way to a leaf of the
+free tree, so that its enable is checked against a leaf clock, and each memory behind it gets a buffer of its own at
+its clock pin. The SDC is read again after the tree, so that the port budgets count from the mean arrival at the
+registers.
+
 Test
 ----
 
 Every flop except the synchronizers is a scan flop. Chains are built per clock domain and stitched by placement:
 chains 0 to 6 on ``clk`` and chain 7 on ``hclk``. No chain ends on a synchronizer's first stage. ``scan_en`` drives
 the test enable of every clock gate and ``scan_mode`` bypasses the ``rst_n`` synchronizer.
+
+The flow swaps every plain flop for a scan flop at the floorplan and ties each scan input to the flop's own
+output. After global placement, the flops of each domain are cut into vertical strips of equal count, west to east,
+one strip a chain. A chain climbs the west half of its strip in rows of 2.16 um, serpentine, and comes down the
+east half, so both of its ends lie near the scan ports on the south edge. ASAP7's scan flop has only an inverted
+output, so the chain inverts at every stage. A buffer sits at each scan port. The floorplan check in ``make test``
+traces every chain back from its scan output and fails unless each scan flop lies on exactly one chain of one
+domain.
 
 Memories
 --------

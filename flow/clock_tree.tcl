@@ -12,18 +12,62 @@ proc net_driver {net} {
   return ""
 }
 
-# coarse gates beside the clock port
-# The three coarse gates sit a few rows inside the core above the clk pin. Each gate's enable flop
-# goes next to it, with its own copy of the inverters between flop and gate, so that the enable
-# launches on a clock taken near the root and reaches the gate over a short wire.
-set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+# root buffers at the clock pins
+# The port is driven by a small cell, so a buffer sits at each clock pin. On clk it drives the
+# three coarse gates over short wires and a second buffer that feeds the rest of the tree, so
+# that the gates take the clock near the root instead of being balanced against the leaf gates.
 set core [$block getCoreArea]
+set buffer_master [$db findMaster BUFx16f_ASAP7_75t_L]
+proc pin_site {port} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set inset [ord::microns_to_dbu 1.08]
+  set x [expr {max([$core xMin] + $inset, min([$core xMax] - 4 * $inset, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin] + $inset, min([$core yMax] - 2 * $inset, ([$box yMin] + [$box yMax]) / 2))}]
+  list $x $y
+}
+
+proc add_buffer {block master name input x y} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+set coarse_gates {u_vertex_clock_gate.u_icg u_cull_clock_gate.u_icg u_output_clock_gate.u_icg}
+foreach port_name {clk hclk} {
+  set port [$block findBTerm $port_name]
+  set port_net [$port getNet]
+  set loads [$port_net getITerms]
+  lassign [pin_site $port] x y
+  set root [add_buffer $block $buffer_master ${port_name}_root $port_net $x $y]
+  set rest $root
+  if {$port_name eq "clk"} {
+    set rest [add_buffer $block $buffer_master ${port_name}_tree $root [expr {$x + [ord::microns_to_dbu 2.0]}] $y]
+  }
+  foreach iterm $loads {
+    set target [expr {[[$iterm getInst] getName] in $coarse_gates ? $root : $rest}]
+    $iterm disconnect
+    $iterm connect $target
+  }
+  puts "clock_tree: $port_name root buffer at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) drives [llength $loads] loads"
+}
+
+# coarse gates beside the clock root
+# The three coarse gates sit a few rows inside the core beside the clk root buffer. Each gate's
+# enable flop goes next to it, with its own copy of the inverters between flop and gate, so that
+# the enable reaches the gate over a short wire.
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set root_x [expr {([[$clock_pin getBBox] xMin] + [[$clock_pin getBBox] xMax]) / 2}]
-set root_y [expr {[$core yMin] + [ord::microns_to_dbu 2.16]}]
+set root_y [expr {[$core yMin] + [ord::microns_to_dbu 3.24]}]
 set gate_step [ord::microns_to_dbu 6.0]
 
 set offset -1
-foreach gate_name {u_vertex_clock_gate.u_icg u_cull_clock_gate.u_icg u_output_clock_gate.u_icg} {
+foreach gate_name $coarse_gates {
   set gate [$block findInst $gate_name]
   if {$gate eq "NULL"} {
     error "clock_tree: no coarse gate $gate_name"
@@ -75,22 +119,56 @@ foreach gate_name {u_vertex_clock_gate.u_icg u_cull_clock_gate.u_icg u_output_cl
   incr offset
 }
 
-# memory clock pins
+# leaf gates
+# Synthesis gives the leaf gates the smallest clock gate, which drives the root buffer of its
+# subtree with a slow edge. They are taken two sizes up.
+set larger_gate [$db findMaster ICGx3_ASAP7_75t_L]
+set resized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+    $inst swapMaster $larger_gate
+    incr resized
+  }
+}
+puts "clock_tree: $resized leaf gates resized to ICGx3"
+
+# memory clock pins and the gates that clock only memories
 # The tree builder balances macros on a tree of their own, which clocked them well ahead of the
 # registers. Their clock pins are disconnected here and hung on the leaf nets of the register
-# tree after it is built.
+# tree after it is built. A gate whose output clocks only memories is treated the same way, so
+# that its enable, which rast_ready sets late in the cycle, is checked against a leaf clock.
+proc clocks_only_macros {gate} {
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set ::memory_clock_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    lappend ::memory_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      lappend ::memory_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+      $iterm disconnect
+    }
+  } elseif {[string match ICG* [$master getName]] && [clocks_only_macros $inst]} {
+    set iterm [$inst findITerm CLK]
+    lappend ::memory_clock_pins [list [$inst getName] CLK [[$iterm getNet] getName]]
     $iterm disconnect
   }
 }
-puts "clock_tree: [llength $::memory_clock_pins] memory clock pins taken off the tree"
+puts "clock_tree: [llength $::memory_clock_pins] memory and memory gate clock pins taken off the tree"
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -61,11 +61,10 @@ export POST_DETAIL_PLACE_TCL = $(PCU_ROOT)/flow/placed_supply_check.tcl
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-# A BUFx12 tree with a BUFx24 root, levels balanced across the clock gates.
+# A BUFx12 tree with a BUFx24 root on each clock net
 export PRE_CTS_TCL       = $(PCU_ROOT)/flow/clock_tree.tcl
-export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -buf_list {BUFx12_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40
+export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx12_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(PCU_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -68,9 +68,25 @@ foreach entry $::memory_clock_pins {
       set chosen $leaf
     }
   }
-  $iterm connect $chosen
-  set reach [expr {$nearest eq "" ? "no leaf below it" : "[ord::dbu_to_microns $nearest] um from the leaf driver"}]
-  puts "post_cts: $inst_name/$pin_name on [$chosen getName] ($reach)"
+  if {$nearest ne ""} {
+    $iterm connect $chosen
+    puts "post_cts: $inst_name/$pin_name on [$chosen getName], [ord::dbu_to_microns $nearest] um from the leaf driver"
+    continue
+  }
+
+  # A net with no tree below it is a memory gate's output. Each memory pin on it gets a buffer of
+  # its own beside the pin, since the gate alone drives two macro clock pins far apart too slowly.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "${inst_name}_${pin_name}_buffer"]
+  set buffered [odb::dbNet_create $block "${inst_name}_${pin_name}_buffered"]
+  $buffered setSigType CLOCK
+  [$buffer findITerm A] connect $original
+  [$buffer findITerm Y] connect $buffered
+  $iterm connect $buffered
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], $pin_x - [ord::microns_to_dbu 3.0])}]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "post_cts: $inst_name/$pin_name on [$original getName] through a buffer of its own"
 }
 
 # The SDC measures port delays from the mean clock arrival once the tree is built, so it is

@@ -64,14 +64,11 @@ if {$domains ne {clk hclk}} {
   error "scan_stitch: scan flops on clocks {$domains}, expected clk and hclk"
 }
 
-# chains per domain, in proportion to its flops
+# chains per domain
+# The fabric domain has about a twentieth of the flops and takes one chain. The constraints time
+# chains 0 to 6 against clk and chain 7 against hclk.
 set ports 8
-set total 0
-foreach domain $domains {
-  incr total [llength [dict get $flops $domain]]
-}
-set fabric_chains [expr {max(1, round($ports * [llength [dict get $flops hclk]] / double($total)))}]
-set chain_count [dict create clk [expr {$ports - $fabric_chains}] hclk $fabric_chains]
+set chain_count [dict create clk 7 hclk 1]
 
 # Rows of this height are taken alternately west to east and back.
 set ::scan_band [ord::microns_to_dbu 2.16]

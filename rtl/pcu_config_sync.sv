@@ -151,16 +151,31 @@ module pcu_config_sync (
   end
 
   // Counters
+  // The lanes' decisions arrive late in the cycle and far from here, so they are registered before
+  // the 32-bit additions. The counters then lag the records by one cycle, which no read can see,
+  // because every read waits at least two cycles for the synchronized request.
+  logic [1:0] classified_q;
+  logic [1:0] survived_q;
   logic [1:0] classified_count;
   logic [1:0] survived_count;
 
-  assign classified_count = {prim_classified[1] & prim_classified[0], prim_classified[1] ^ prim_classified[0]};
-  assign survived_count = {prim_survived[1] & prim_survived[0], prim_survived[1] ^ prim_survived[0]};
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      classified_q <= 2'b00;
+      survived_q <= 2'b00;
+    end else begin
+      classified_q <= prim_classified;
+      survived_q <= prim_survived;
+    end
+  end
+
+  assign classified_count = {classified_q[1] & classified_q[0], classified_q[1] ^ classified_q[0]};
+  assign survived_count = {survived_q[1] & survived_q[0], survived_q[1] ^ survived_q[0]};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       prim_count_q <= 32'd0;
-    end else if (|prim_classified) begin
+    end else if (|classified_q) begin
       prim_count_q <= prim_count_q + 32'(classified_count);
     end
   end
@@ -168,7 +183,7 @@ module pcu_config_sync (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       survivor_count_q <= 32'd0;
-    end else if (|prim_survived) begin
+    end else if (|survived_q) begin
       survivor_count_q <= survivor_count_q + 32'(survived_count);
     end
   end

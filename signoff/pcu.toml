@@ -2,14 +2,16 @@ include = "signoff/pcu.limits.toml"
 design = "design.json"
 patience = 4
 
-# The final database by default; an earlier stage can be judged while working (-D stage=3_place).
+# The flow's results and its final database by default; another build or stage can be judged
+# while working (-D layout=build/scratch/4_cts).
 [vars]
-stage = "6_final"
+results = "build/flow/results/asap7/pcu/base"
+layout = "$results/6_final"
 
 [files]
-synth = "build/flow/results/asap7/pcu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pcu/base/$stage.odb"
-gds = "build/flow/results/asap7/pcu/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$layout.odb"
+gds = "$results/6_final.gds"
 
 # Scan flops replace plain flops at the floorplan, and the chains are stitched after global
 # placement, so the scan ports and every SI and SE pin are wired in the layout only.
