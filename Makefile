@@ -5,6 +5,8 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 
 include flow/flow.mk
+include flow/netlist_sims.mk
+include flow/figures.mk
 
 .PHONY: help test model-test cases bench-check early-check signoff signoff-run
 

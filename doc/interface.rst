@@ -503,4 +503,6 @@ Test ports (south edge)
      - 8
      - chain outputs
 
-Both are held low in functional use. Until the chains are stitched, ``scan_out`` is driven low.
+``scan_en`` and ``scan_mode`` are held low in functional use. Each ``scan_out`` bit is then the inverted state of
+the last flop of its chain, which is a data register without reset, so its value is undefined and it must be
+ignored outside test.

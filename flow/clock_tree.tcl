@@ -28,7 +28,7 @@ proc pin_site {port} {
 }
 
 proc add_buffer {block master name input x y} {
-  set buffer [odb::dbInst_create $block $master $name]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
@@ -103,7 +103,7 @@ foreach gate_name $coarse_gates {
   set source $net
   set step 0
   foreach cell $path {
-    set copy [odb::dbInst_create $block [$cell getMaster] "${gate_name}_enable_$step"]
+    set copy [odb::dbInst_create $block [$cell getMaster] "${gate_name}_enable_cell_$step"]
     set output [odb::dbNet_create $block "${gate_name}_enable_$step"]
     [$copy findITerm A] connect $source
     [$copy findITerm Y] connect $output
@@ -132,39 +132,82 @@ foreach inst [$block getInsts] {
 }
 puts "clock_tree: $resized leaf gates resized to ICGx3"
 
-# memory clock pins and the gates that clock only memories
-# The tree builder balances macros on a tree of their own, which clocked them well ahead of the
-# registers. Their clock pins are disconnected here and hung on the leaf nets of the register
-# tree after it is built. A gate whose output clocks only memories is treated the same way, so
-# that its enable, which rast_ready sets late in the cycle, is checked against a leaf clock.
-proc clocks_only_macros {gate} {
+# memory gates
+# Each record bank gate clocks two macros, one in the north pair and one in the south pair, about
+# 100 um apart. The gate is copied so that every macro has a gate of its own beside its clock pin,
+# and the macro pin stays on that gate over a short wire. The gates' clock pins are taken off the
+# tree here and joined after it is built to the point of the free tree whose arrival suits the
+# memory ('post_cts.tcl').
+proc macro_loads {gate} {
   set output [[$gate findITerm GCLK] getNet]
   if {$output eq "NULL"} {
-    return 0
+    return {}
   }
+  set loads {}
   foreach iterm [$output getITerms] {
     if {[$iterm isOutputSignal]} continue
     if {![[[$iterm getInst] getMaster] isBlock]} {
-      return 0
+      return {}
     }
+    lappend loads $iterm
   }
-  return 1
+  return $loads
+}
+
+proc beside_pin {iterm} {
+  set box [$iterm getBBox]
+  list [expr {[$box xMin] - [ord::microns_to_dbu 2.0]}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 set ::memory_clock_pins {}
+set memory_gates {}
+set memory_gate_names {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      lappend ::memory_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-      $iterm disconnect
+  if {[string match ICG* [[$inst getMaster] getName]] && [llength [macro_loads $inst]]} {
+    lappend memory_gates $inst
+  }
+}
+foreach gate $memory_gates {
+  set loads [macro_loads $gate]
+  set gate_name [$gate getName]
+  set copy 0
+  foreach iterm [lrange $loads 1 end] {
+    set clone [odb::dbInst_create $block [$gate getMaster] "${gate_name}_copy_$copy"]
+    set output [odb::dbNet_create $block "${gate_name}_gated_clock_$copy"]
+    $output setSigType CLOCK
+    foreach pin {ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-  } elseif {[string match ICG* [$master getName]] && [clocks_only_macros $inst]} {
-    set iterm [$inst findITerm CLK]
-    lappend ::memory_clock_pins [list [$inst getName] CLK [[$iterm getNet] getName]]
+    [$clone findITerm GCLK] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    $clone setLocation {*}[beside_pin $iterm]
+    $clone setPlacementStatus PLACED
+    lappend ::memory_clock_pins [list [$clone getName] CLK [[[$gate findITerm CLK] getNet] getName]]
+    lappend memory_gate_names [$clone getName]
+    incr copy
+  }
+  $gate setLocation {*}[beside_pin [lindex $loads 0]]
+  set clock [$gate findITerm CLK]
+  lappend ::memory_clock_pins [list $gate_name CLK [[$clock getNet] getName]]
+  $clock disconnect
+  lappend memory_gate_names $gate_name
+  puts "clock_tree: memory gate $gate_name beside [[[lindex $loads 0] getInst] getName], $copy copies"
+}
+
+# memory clock pins on the free and section clocks
+# The tree builder balances macros on a tree of their own, which clocked them well ahead of the
+# registers. Their clock pins are disconnected here and hung on the leaf nets of the register
+# tree after it is built.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [net_driver $net]
+    if {$driver ne "" && [[$driver getInst] getName] in $memory_gate_names} continue
+    lappend ::memory_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
     $iterm disconnect
   }
 }

@@ -18,12 +18,16 @@ $(NETLIST_SIMS)/%.v: $(FINAL_ODB)
 	  > $(NETLIST_SIMS)/$*.write.log 2>&1 || { tail -20 $(NETLIST_SIMS)/$*.write.log; exit 1; }
 	mv $@.new $@
 
+# verilator or icarus
+SCAN_SIMULATOR ?= verilator
+
 scan-sim: $(FINAL_NETLIST)
-	$(PYTHON) scripts/scan_shift_sim.py $(FINAL_NETLIST) --domains $(SCAN_DOMAINS) \
+	$(PYTHON) scripts/scan_shift_sim.py $(FINAL_NETLIST) --domains $(SCAN_DOMAINS) --simulator $(SCAN_SIMULATOR) \
 	  --build $(NETLIST_SIMS)/scan_shift
 
 # The hand-written pair of chains must pass, and the copy with chain 0 cut after its second flop must fail.
 scan-sim-test:
+	@mkdir -p $(NETLIST_SIMS)
 	$(PYTHON) scripts/scan_shift_sim.py tests/cases/scan_pair.v --domains clk,hclk \
 	  --build $(NETLIST_SIMS)/scan_pair
 	@if $(PYTHON) scripts/scan_shift_sim.py tests/cases/scan_pair_broken.v --domains clk,hclk \
@@ -40,6 +44,7 @@ four-state-sim: $(FINAL_NETLIST)
 
 # The same netlist with the flop behind geo_vtx_ready fed from its own output must fail.
 four-state-test: $(FINAL_NETLIST)
+	@mkdir -p $(NETLIST_SIMS)
 	$(PYTHON) tests/cases/four_state_lost_reset.py $(FINAL_NETLIST) $(NETLIST_SIMS)/lost_reset.v
 	@if $(PYTHON) scripts/four_state_sim.py $(NETLIST_SIMS)/lost_reset.v --build $(NETLIST_SIMS)/four_state_lost_reset \
 	  > $(NETLIST_SIMS)/lost_reset.out 2>&1; then \

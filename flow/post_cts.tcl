@@ -12,37 +12,73 @@ proc net_driver {net} {
   return ""
 }
 
-# leaf nets of the tree below one net, through buffers and inverter pairs, not through gates
-proc leaf_nets {net} {
-  set leaves {}
+# Port budgets count from the mean clock arrival once the tree is built, so the SDC is read
+# again here. ORFS has dropped SDC_FILE by this stage.
+set ::clock_tree_built 1
+read_sdc $::env(PCU_SDC)
+estimate_parasitics -placement
+
+# nets of the tree below one net with the depth of inversion, through buffers and inverters
+proc tree_nets {net} {
+  set nets {}
   set queue [list [list $net 0]]
   while {[llength $queue]} {
     set queue [lassign $queue entry]
+    lappend nets $entry
     lassign $entry current inverted
-    set clocks_registers 0
     foreach iterm [$current getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|CLKBUF|HB|INV)} $master]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend queue [list $output [expr {[string match INV* $master] ? !$inverted : $inverted}]]
-        }
-      } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set clocks_registers 1
+      if {![regexp {^(BUF|CLKBUF|HB|INV)} $master]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend queue [list $output [expr {[string match INV* $master] ? !$inverted : $inverted}]]
       }
     }
-    if {$clocks_registers && !$inverted} {
-      lappend leaves $current
-    }
   }
-  return $leaves
+  return $nets
 }
 
-# memory clock pins
-# Each goes onto the leaf net nearest to it below the net that it had before the tree, so that
-# the memory is clocked with the registers around it.
+proc clocks_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "" && [[$iterm getMTerm] getName] eq "CLK" &&
+        [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc center_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# mean arrival at the registers of clk
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    set arrival [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "post_cts: mean clock arrival %.1f ps over %d registers" $mean_arrival [llength $arrivals]]
+
+# memory clock pins and memory gates
+# A memory pin goes onto the leaf net nearest to it below the net that it had before the tree, so
+# that the memory is clocked with the registers around it. A memory gate goes onto the point of
+# the free tree within 150 um whose arrival is nearest 20 ps ahead of the mean register arrival.
+# Its memory is then clocked about 30 ps after the registers that write it, which costs hold
+# buffers on the write data, and its enable, set late by rast_ready, keeps most of the cycle. The
+# free tree has few registers and may pass far from a memory, so the new wire is counted at
+# 0.4 ps/um.
+set gate_delay 20.0
+set wire_delay 0.4
+set reach [ord::microns_to_dbu 150.0]
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin_name net_name
   set inst [$block findInst $inst_name]
@@ -51,48 +87,43 @@ foreach entry $::memory_clock_pins {
   if {$original eq "NULL"} {
     error "post_cts: net $net_name of $inst_name/$pin_name is gone"
   }
-  set pin_box [$iterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set chosen $original
-  set nearest ""
-  foreach leaf [leaf_nets $original] {
-    set driver [net_driver $leaf]
+  lassign [center_of $inst] pin_x pin_y
+  if {![[$inst getMaster] isBlock]} {
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  }
+  set is_gate [string match ICG* [[$inst getMaster] getName]]
+  set chosen ""
+  set best ""
+  foreach entry [tree_nets $original] {
+    lassign $entry net inverted
+    if {$inverted} continue
+    set driver [net_driver $net]
     if {$driver eq ""} continue
-    set driver_box [[$driver getInst] getBBox]
-    set x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
-    set y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+    lassign [center_of [$driver getInst]] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $nearest} {
-      set nearest $distance
-      set chosen $leaf
+    if {$is_gate} {
+      if {$distance > $reach} continue
+      set arrival [get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+      set score [expr {abs($arrival + $wire_delay * [ord::dbu_to_microns $distance] - ($mean_arrival - $gate_delay))}]
+    } else {
+      if {![clocks_registers $net]} continue
+      set score $distance
+    }
+    if {$best eq "" || $score < $best} {
+      set best $score
+      set chosen $net
     }
   }
-  if {$nearest ne ""} {
-    $iterm connect $chosen
-    puts "post_cts: $inst_name/$pin_name on [$chosen getName], [ord::dbu_to_microns $nearest] um from the leaf driver"
-    continue
+  if {$chosen eq ""} {
+    error "post_cts: no point of the tree below $net_name for $inst_name/$pin_name"
   }
-
-  # A net with no tree below it is a memory gate's output. Each memory pin on it gets a buffer of
-  # its own beside the pin, since the gate alone drives two macro clock pins far apart too slowly.
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "${inst_name}_${pin_name}_buffer"]
-  set buffered [odb::dbNet_create $block "${inst_name}_${pin_name}_buffered"]
-  $buffered setSigType CLOCK
-  [$buffer findITerm A] connect $original
-  [$buffer findITerm Y] connect $buffered
-  $iterm connect $buffered
-  set core [$block getCoreArea]
-  set x [expr {max([$core xMin], $pin_x - [ord::microns_to_dbu 3.0])}]
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts "post_cts: $inst_name/$pin_name on [$original getName] through a buffer of its own"
+  $iterm connect $chosen
+  puts [format "post_cts: %s/%s on %s, score %.1f" $inst_name $pin_name [$chosen getName] \
+    [expr {$is_gate ? $best : [ord::dbu_to_microns $best]}]]
 }
 
-# The SDC measures port delays from the mean clock arrival once the tree is built, so it is
-# read again here. ORFS has dropped SDC_FILE by this stage.
-set ::clock_tree_built 1
-read_sdc $::env(PCU_SDC)
 estimate_parasitics -placement
 report_clock_skew
 

@@ -13,7 +13,8 @@ import gate_netlist  # noqa: E402
 from gate_netlist import NetlistError, run_logged  # noqa: E402
 
 # Output ports by class, after the interface page. Control and known-data outputs must be known in
-# every sample of the window. rast_record is undefined from reset until a slot's first record.
+# every sample of the window. rast_record is undefined from reset until a slot's first record, and
+# scan_out shows the last flop of each chain, a data register without reset.
 OUTPUTS = {
     "geo_vtx_ready": ("control", "clk"),
     "geo_prim_ready": ("control", "clk"),
@@ -21,7 +22,7 @@ OUTPUTS = {
     "ahb_hreadyout": ("control", "hclk"),
     "ahb_hresp": ("control", "hclk"),
     "ahb_hrdata": ("data, known", "hclk"),
-    "scan_out": ("data, known", "clk"),
+    "scan_out": ("don't care", "clk"),
     "rast_record": ("don't care", "clk"),
 }
 
@@ -72,6 +73,7 @@ def write_testbench(path, netlist, checked, options, window_start, end):
             lines.append(f"  wire {width}{port};")
     lines += [
         f"  realtime last_unknown [{len(checked)}];",
+        f"  realtime last_change [{len(checked)}];",
         f"  int unknown_in_window [{len(checked)}];",
         "  int samples_in_window;",
         "",
@@ -113,20 +115,28 @@ def write_testbench(path, netlist, checked, options, window_start, end):
         "    if ($realtime >= WINDOW_START) samples_in_window++;",
         "  endtask",
         "",
+    ]
+    lines += [f"  always @({port}) last_change[{index}] = $realtime;" for index, port in enumerate(checked)]
+    lines += [
+        "",
         "  always @(posedge clk) sample();",
         "  always @(posedge hclk) sample();",
         "",
         "  initial begin",
         f"    for (int index = 0; index < {len(checked)}; index++) begin",
         "      last_unknown[index] = -1.0;",
+        "      last_change[index] = -1.0;",
         "      unknown_in_window[index] = 0;",
         "    end",
         "    samples_in_window = 0;",
         f"    #({end:.4f});",
     ]
     for index, port in enumerate(checked):
-        lines.append(f'    $display("output {port} last_unknown %0.4f unknown_in_window %0d final %0h",'
-                     f" last_unknown[{index}], unknown_in_window[{index}], {port});")
+        bits = netlist.ports[port][1]
+        radix = "h" if bits and abs(bits[0] - bits[1]) >= 16 else "b"
+        lines.append(f'    $display("output {port} last_unknown %0.4f last_change %0.4f unknown_in_window %0d '
+                     f'final %{radix}", last_unknown[{index}], last_change[{index}], unknown_in_window[{index}], '
+                     f'{port});')
     lines += [
         '    $display("samples_in_window %0d", samples_in_window);',
         '    $display("four state done");',
@@ -211,20 +221,22 @@ def main():
         if "four state done" not in output:
             problems.append("the simulation did not finish")
         results = {match.group(1): match.groups()[1:] for match in re.finditer(
-            r"^output (\w+) last_unknown (-?[\d.]+) unknown_in_window (\d+) final (\S+)$", output, re.M)}
+            r"^output (\w+) last_unknown (-?[\d.]+) last_change (-?[\d.]+) unknown_in_window (\d+) final (\S+)$",
+            output, re.M)}
         samples = re.search(r"^samples_in_window (\d+)$", output, re.M)
         if not samples or int(samples.group(1)) == 0:
             problems.append("no sample fell in the window")
 
-    print(f"{'output':<15} {'class':<12} {'first known edge':>16}  {'unknown in window':>17}  final")
+    print(f"{'output':<15} {'class':<12} {'first known edge':>16}  {'last change':>11}  "
+          f"{'unknown in window':>17}  final")
     for port in watched:
         kind, clock = OUTPUTS[port]
         if port not in results:
             problems.append(f"no result for {port} in the simulation log")
-            print(f"{port:<15} {kind:<12} {'-':>16}  {'-':>17}  -")
+            print(f"{port:<15} {kind:<12} {'-':>16}  {'-':>11}  {'-':>17}  -")
             continue
-        last_unknown, unknown, final = results[port]
-        last_unknown, unknown = float(last_unknown), int(unknown)
+        last_unknown, last_change, unknown, final = results[port]
+        last_unknown, last_change, unknown = float(last_unknown), float(last_change), int(unknown)
         period = options.clk_period if clock == "clk" else options.hclk_period
         reset_release = options.rst_n_low if clock == "clk" else options.hresetn_low
         if last_unknown < 0:
@@ -233,13 +245,15 @@ def main():
             first = "never"
         else:
             first = f"{clock} {first_edge_after(last_unknown, period, reset_release):+d}"
-        if len(final) > 12:
-            final = final[:12] + "..."
-        print(f"{port:<15} {kind:<12} {first:>16}  {unknown:>17}  {final}")
+        change = f"{clock} {first_edge_after(last_change, period, reset_release) - 1:+d}" \
+            if last_change >= 0 else "-"
+        if len(final) > 16:
+            final = final[:16] + "..."
+        print(f"{port:<15} {kind:<12} {first:>16}  {change:>11}  {unknown:>17}  {final}")
         if kind != "don't care" and unknown:
             problems.append(f"{port} is unknown in {unknown} samples of the window")
-    print(f"first known edge counts {', '.join(CLOCKS)} edges from the first one after the release of "
-          f"{', '.join(RESETS)}; negative is during reset")
+    print(f"Edges count from the first {' or '.join(CLOCKS)} edge after the release of {' or '.join(RESETS)}, "
+          f"and a negative count is during reset. The last change is given by the edge that caused it.")
     for problem in problems:
         print(f"  {problem}")
     if times:

@@ -44,6 +44,7 @@ class Netlist:
         self.ranges = {}
         self.cells = {}
         self.aliases = []
+        self.declared = set()
         self._parse(self.path.read_text())
 
     # tokens
@@ -96,6 +97,11 @@ class Netlist:
         missing = [port for port in self.port_order if port not in self.ports]
         if missing:
             raise NetlistError(f"{self.path}: ports without a direction: {missing[:5]}")
+        # Verilog has one name space for nets and instances, and a simulator rejects the module.
+        clashes = sorted(name for name in self.cells if name in self.declared)
+        if clashes:
+            raise NetlistError(f"{self.path}: {len(clashes)} instances share their name with a net, "
+                               f"first {', '.join(clashes[:4])}")
         del self.tokens
 
     def _peek(self):
@@ -125,6 +131,7 @@ class Netlist:
         bits = self._range() if self._peek() == "[" else None
         while True:
             name = self._next()
+            self.declared.add(name.lstrip("\\"))
             if bits:
                 self.ranges[name] = bits
             if keyword != "wire":

@@ -11,7 +11,7 @@ step handoff make --no-print-directory handoff
 # own checks on the final layout, each with its bad input
 step scan-shift make --no-print-directory scan-sim
 step scan-shift-fails-on-bad-input make --no-print-directory scan-sim-test
-step four-state make --no-print-directory four-state
+step four-state make --no-print-directory four-state-sim
 step four-state-fails-on-bad-input make --no-print-directory four-state-test
 step figures make --no-print-directory figures
 step figures-fail-on-bad-input make --no-print-directory figures-test

@@ -12,6 +12,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import gate_netlist  # noqa: E402
 from gate_netlist import NetlistError, run_logged, trace_back  # noqa: E402
 
+
 def arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -53,8 +54,13 @@ def is_scan_flop(cell):
     return cell.kind.startswith("SDFH")
 
 
+def port_bit(netlist, port, index):
+    return f"{port}[{index}]" if netlist.ports[port][1] else port
+
+
 def scan_endpoints(netlist, library, net):
     """Scan inputs and scan_out ports that a net reaches through buffers and inverters."""
+    scan_outputs = set(netlist.port_bits("scan_out"))
     found = []
     frontier = [(net, 0)]
     seen = set()
@@ -65,7 +71,7 @@ def scan_endpoints(netlist, library, net):
         seen.add(net)
         for name, pin in netlist.loads.get(net, []):
             if name == "port":
-                if re.fullmatch(r"scan_out\[\d+\]", net):
+                if net in scan_outputs:
                     found.append(("port", net, inversions))
                 continue
             cell = netlist.cells[name]
@@ -102,6 +108,7 @@ def structure(netlist, library, expected_domains, reset_synchronizers):
     problems = []
     scan_flops = {}
     synchronizers = []
+    plain = []
     for cell in netlist.cells.values():
         model = library.model(cell.kind)
         if not model.register:
@@ -111,7 +118,9 @@ def structure(netlist, library, expected_domains, reset_synchronizers):
         elif gate_netlist.is_synchronizer(cell.name, reset_synchronizers):
             synchronizers.append(cell.name)
         else:
-            problems.append(f"flop {cell.name} ({cell.kind}) is neither a scan flop nor a synchronizer")
+            plain.append(f"{cell.name} ({cell.kind})")
+    if plain:
+        problems.append(f"{len(plain)} flops are neither scan flops nor synchronizers, first {'; '.join(plain[:3])}")
 
     # shift enable and clock gates
     unopened = {"scan flop": [], "clock gate": []}
@@ -131,13 +140,20 @@ def structure(netlist, library, expected_domains, reset_synchronizers):
 
     # clock domains
     domain_of = {}
+    unclocked = []
+    inverted = []
     for name, cell in scan_flops.items():
         root, inversions = clock_root(netlist, library, cell)
         if root is None:
-            problems.append(f"scan flop {name}: clock does not reach an input port")
+            unclocked.append(name)
         elif inversions % 2:
-            problems.append(f"scan flop {name}: clock {root} arrives inverted")
+            inverted.append(f"{name} ({root})")
         domain_of[name] = root
+    if unclocked:
+        problems.append(f"{len(unclocked)} scan flops have a clock that reaches no input port through buffers, "
+                        f"inverters and clock gates, first {', '.join(unclocked[:3])}")
+    if inverted:
+        problems.append(f"{len(inverted)} scan flops see an inverted clock, first {', '.join(inverted[:3])}")
 
     # chains
     width = len(netlist.port_bits("scan_in"))
@@ -147,7 +163,7 @@ def structure(netlist, library, expected_domains, reset_synchronizers):
     for index in range(width):
         chain = Chain(index)
         chains.append(chain)
-        net = f"scan_in[{index}]" if netlist.ports["scan_in"][1] else "scan_in"
+        net = port_bit(netlist, "scan_in", index)
         while chain.problem is None:
             endpoints = scan_endpoints(netlist, library, net)
             where = f"after {chain.flops[-1]}" if chain.flops else f"at {net}"
@@ -161,7 +177,7 @@ def structure(netlist, library, expected_domains, reset_synchronizers):
             chain.inversions += inversions
             if kind == "port":
                 reached_outputs[target] = index
-                if target != f"scan_out[{index}]":
+                if target != port_bit(netlist, "scan_out", index):
                     chain.problem = f"ends at {target}"
                 break
             if target in owner:
@@ -313,7 +329,10 @@ def simulate(arguments, build, sources, testbench):
         objects = build / "verilator"
         shutil.rmtree(objects, ignore_errors=True)
         # The kit's models carry specify blocks and Liberate's UDP tables, which Verilator warns about.
+        # At this size the C++ compile dominates: -O0 took 211 s against 493 s for the default -Os,
+        # and the shift itself 90 s against 25 s.
         command = ["verilator", "--binary", "--timing", "-j", str(arguments.jobs),
+                   "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0",
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN",
                    "--top-module", "scan_shift_tb", "-Mdir", str(objects),
                    "-o", "scan_shift_tb", str(testbench)] + [str(source) for source in sources]
@@ -357,11 +376,12 @@ def main():
     except (NetlistError, OSError) as error:
         gate_netlist.die(str(error))
 
+    chain_count = len(netlist.port_bits("scan_in"))
+    if expected_domains and len(expected_domains) != chain_count:
+        gate_netlist.die(f"--domains names {len(expected_domains)} chains, the netlist has {chain_count}")
     reset_synchronizers = gate_netlist.reset_synchronizer_instances()
     chains, problems, scan_flops, synchronizers, domain_of = structure(
         netlist, library, expected_domains, reset_synchronizers)
-    if expected_domains and len(expected_domains) != len(chains):
-        problems.append(f"--domains names {len(expected_domains)} chains, the netlist has {len(chains)}")
     print(f"netlist {options.netlist}: {len(netlist.cells)} cells, {len(scan_flops)} scan flops, "
           f"{len(synchronizers)} synchronizer flops kept plain")
 

@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Bad input for the four-state simulation: the flop behind geo_vtx_ready loses its reset.
-
-The flop's D is tied to its own QN, so it starts unknown and stays unknown through any reset.
-"""
+"""Bad input for the four-state simulation: the flop behind geo_vtx_ready takes D from its own QN and never leaves X."""
 
 import pathlib
 import re
