@@ -23,15 +23,16 @@ FIGURES_TYPICAL_LIBS = $(call figures_platform,TC_NLDM_LIB_FILES)
 
 FIGURES_OPENROAD = PLATFORM_DIR=$(FIGURES_PLATFORM) openroad -exit -no_init -threads 4
 
-# A bad-input case passes only when the script reports a missed bound and exits non-zero.
+# A bad-input case passes only when the script exits non-zero and reports the miss that the
+# case was made for, given as a pattern.
 define figures_must_miss
 	@mkdir -p $(FIGURES)/tests
 	@if $(1) > $(FIGURES)/tests/$(2).log 2>&1; then \
 	  cat $(FIGURES)/tests/$(2).log; echo "$(2): the bad input passed"; exit 1; \
-	elif ! grep -q MISS $(FIGURES)/tests/$(2).log; then \
-	  cat $(FIGURES)/tests/$(2).log; echo "$(2): the bad input failed without a missed bound"; exit 1; \
+	elif ! grep -q -E '$(3)' $(FIGURES)/tests/$(2).log; then \
+	  cat $(FIGURES)/tests/$(2).log; echo "$(2): the bad input failed for another reason"; exit 1; \
 	else \
-	  grep MISS $(FIGURES)/tests/$(2).log; echo "$(2): the bad input failed, as it must"; \
+	  grep -E '$(3)' $(FIGURES)/tests/$(2).log; echo "$(2): the bad input failed, as it must"; \
 	fi
 endef
 
@@ -85,7 +86,7 @@ figures-cell-shares-test:
 	FIGURES_DB=$(FINAL_ODB) FIGURES_BAD_DB=$(FIGURES)/tests/slvt_cells.odb \
 	  $(FIGURES_OPENROAD) $(FIGURES_ROOT)/tests/cases/slvt_cells.tcl
 	$(call figures_must_miss,FIGURES_DB=$(FIGURES)/tests/slvt_cells.odb FIGURES_OUT=$(FIGURES)/tests/slvt_cells.toml \
-	  $(FIGURES_OPENROAD) $(FIGURES_ROOT)/scripts/figures/cell_shares.tcl,cell_shares_slvt)
+	  $(FIGURES_OPENROAD) $(FIGURES_ROOT)/scripts/figures/cell_shares.tcl,cell_shares_slvt,slvt_share .* MISS)
 
 figures-gated-flops-test:
 	@mkdir -p $(FIGURES)/tests
@@ -93,20 +94,20 @@ figures-gated-flops-test:
 	  $(FIGURES_OPENROAD) $(FIGURES_ROOT)/tests/cases/bypassed_gates.tcl
 	$(call figures_must_miss,FIGURES_DB=$(FIGURES)/tests/bypassed_gates.odb \
 	  FIGURES_OUT=$(FIGURES)/tests/bypassed_gates.toml \
-	  $(FIGURES_OPENROAD) $(FIGURES_ROOT)/scripts/figures/gated_flops.tcl,gated_flops_bypassed)
+	  $(FIGURES_OPENROAD) $(FIGURES_ROOT)/scripts/figures/gated_flops.tcl,gated_flops_bypassed,gated_share .* MISS)
 
 figures-utilization-test:
 	@mkdir -p $(FIGURES)/tests
 	FIGURES_DB=$(FINAL_ODB) FIGURES_BAD_DB=$(FIGURES)/tests/crowded_core.odb \
 	  $(FIGURES_OPENROAD) $(FIGURES_ROOT)/tests/cases/crowded_core.tcl
 	$(call figures_must_miss,FIGURES_DB=$(FIGURES)/tests/crowded_core.odb FIGURES_OUT=$(FIGURES)/tests/crowded_core.toml \
-	  $(FIGURES_OPENROAD) $(FIGURES_ROOT)/scripts/figures/utilization.tcl,utilization_crowded)
+	  $(FIGURES_OPENROAD) $(FIGURES_ROOT)/scripts/figures/utilization.tcl,utilization_crowded,utilization .* MISS)
 
 # the placed database has no clock tree
 figures-clock-tree-test:
 	$(call figures_must_miss,FIGURES_CORNER=slow FIGURES_LIBS="$(FIGURES_SLOW_LIBS)" FIGURES_DB=$(FIGURES_PLACED_ODB) \
 	  FIGURES_SDC=$(FIGURES_SDC) FIGURES_OUT=$(FIGURES)/tests/clock_tree_placed.toml \
-	  $(FIGURES_OPENROAD) $(FIGURES_ROOT)/scripts/figures/clock_tree.tcl,clock_tree_placed)
+	  $(FIGURES_OPENROAD) $(FIGURES_ROOT)/scripts/figures/clock_tree.tcl,clock_tree_placed,MISS: no clock buffer.*port clk)
 
 # The idle windows are replaced by the load window's own activity, with every clock running.
 figures-idle-power-test: $(FIGURES)/power/windows.txt
@@ -114,7 +115,7 @@ figures-idle-power-test: $(FIGURES)/power/windows.txt
 	  --out $(FIGURES)/tests/idle_clocks_running
 	$(call figures_must_miss,PLATFORM_DIR=$(FIGURES_PLATFORM) $(FIGURES_IDLE_POWER) \
 	  --dumps $(FIGURES)/tests/idle_clocks_running --build $(FIGURES)/tests/idle_power \
-	  --out $(FIGURES)/tests/idle_power.toml,idle_power_clocks_running)
+	  --out $(FIGURES)/tests/idle_power.toml,idle_power_clocks_running,idle_(empty|stalled)_share .* MISS)
 
 # The dumps come from the power run, which writes the windows before it judges them.
 $(FIGURES)/power/windows.txt: $(FINAL_NETLIST)

@@ -151,3 +151,9 @@ handoff: $(FLOW_WORK)/finish.done
 	cp $(FLOW_RESULTS)/pcu.lef $(FLOW_RESULTS)/pcu_slow.lib $(FLOW_RESULTS)/pcu_fast.lib $(HANDOFF)/
 	cp $(PCU_ROOT)/constraints/pcu.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)
+
+# layout picture for the README, from the final DEF
+.PHONY: picture
+picture: $(FLOW_WORK)/finish.done
+	$(or $(PYTHON_EXE),python3) $(PCU_ROOT)/scripts/layout_picture.py $(FLOW_RESULTS)/6_final.def \
+	  $(PCU_ROOT)/doc/layout.png 640

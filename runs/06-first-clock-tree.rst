@@ -1,9 +1,11 @@
 First clock tree and global route
 =================================
 
-Run 06 took commit 600e94b through scan stitching, the clock tree, its repair and global routing, with
-OpenROAD on 8 threads. Its first clock tree was studied in scratch sessions on the same placed database before the
-flow ran, and each finding below changed the flow or the RTL in commit 25ce29f.
+Run 06 took the RTL of commit 600e94b through scan stitching, the clock tree, its repair and global routing, with
+OpenROAD on 8 threads. Its first clock tree was studied in scratch sessions on the placed database of commit 600e94b,
+and the findings below changed the flow before the run went on (commit 25ce29f holds those flow changes and the RTL
+change that the run called for). Detailed routing was started and stopped at 90% of its first pass, with 20,170
+violations open, to free the memory for run 07.
 
 Scan and placement
 ------------------

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Simulation models of the ASAP7 cells under the LVT and SLVT names, for gate-level runs."""
+"""Zero-delay simulation models of the ASAP7 cells under the name of every threshold flavour."""
 
 import argparse
 import pathlib
@@ -95,9 +95,13 @@ def convert(module, index):
     ports = {port.strip() for port in header.group(1).split(",")} if header else set()
     module = re.sub(r"^\s*// Timing\b.*?(?=^endmodule)", "", module, flags=re.S | re.M)
     module = re.sub(r"^\s*reg notifier;\n", "", module, flags=re.M)
-    module = re.sub(r"^\s*wire delayed_\w+(, delayed_\w+)*;\n",
-                    lambda m: "" if all(name.strip()[8:] in ports for name in m.group(0).strip()[5:-1].split(","))
-                    else m.group(0), module, flags=re.M)
+
+    # the timing checks' delayed copies of the pins become the pins themselves
+    def drop_delayed(match):
+        names = [name.strip() for name in match.group(1).split(",")]
+        return "" if all(name[len("delayed_"):] in ports for name in names) else match.group(0)
+
+    module = re.sub(r"^\s*wire (delayed_\w+(?:, delayed_\w+)*);\n", drop_delayed, module, flags=re.M)
     module = re.sub(r"\bdelayed_(\w+)\b", lambda m: m.group(1) if m.group(1) in ports else m.group(0), module)
 
     def replace(match):
@@ -139,7 +143,8 @@ def main():
 
     index = [0]
     converted = [convert(module, index) for module in modules]
-    left = [name for name, module in zip(names, converted) if re.search(r"\baltos_|\bnotifier\b|specify", module)]
+    left = [name for name, module in zip(names, converted)
+            if re.search(r"\baltos_|\bnotifier\b|specify", module)]
     if left:
         raise SystemExit(f"cell_models: not converted: {left[:5]}")
 
@@ -148,9 +153,13 @@ def main():
     for flavour in args.flavours:
         for module in converted:
             output.append(module.replace("_ASAP7_75t_R", f"_ASAP7_75t_{flavour}"))
-    pathlib.Path(args.out).parent.mkdir(parents=True, exist_ok=True)
-    pathlib.Path(args.out).write_text("\n".join(output) + "\n")
-    print(f"cell_models: {len(modules)} cells in {len(args.flavours)} flavours, {index[0]} state elements, {args.out}")
+    out = pathlib.Path(args.out)
+    text = "\n".join(output) + "\n"
+    if not out.exists() or out.read_text() != text:
+        out.parent.mkdir(parents=True, exist_ok=True)
+        out.write_text(text)
+    print(f"cell_models: {len(modules)} cells in {len(args.flavours)} flavours, {index[0]} state elements, "
+          f"{args.out}")
 
 
 if __name__ == "__main__":

@@ -108,8 +108,8 @@ figure_run "Clock tree at the $::env(FIGURES_CORNER) corner" {
   read_sdc $constraints
 
   if {$spef ne "" && [file exists $spef]} {
-    read_spef -corner $corner $spef
     figure_note parasitics "parasitics from $spef"
+    figure_read_spef $spef -corner $corner
   } else {
     source [file join [file dirname [info script]] .. .. flow layer_rc.tcl]
     estimate_parasitics -placement
@@ -134,14 +134,24 @@ figure_run "Clock tree at the $::env(FIGURES_CORNER) corner" {
     }
 
     # registers and macros of this clock
+    # A macro clock pin without setup checks (the register files' write clocks) is no register
+    # to the timer, so macro pins are found by their clock attribute instead.
     set register_pins {}
-    set macro_pins {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-      set master [get_property [get_cells -of_objects $pin] ref_name]
-      if {$master in $macro_masters} {
-        lappend macro_pins $pin
-      } else {
+      if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
         lappend register_pins $pin
+      }
+    }
+    set macro_pins {}
+    foreach master $macro_masters {
+      foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $master" *] \
+                     -filter "direction == input"] {
+        if {[get_property $pin is_clock] != 1} {
+          continue
+        }
+        if {$clock in [lmap object [get_property $pin clocks] {get_name $object}]} {
+          lappend macro_pins $pin
+        }
       }
     }
     if {[llength $register_pins] == 0} {

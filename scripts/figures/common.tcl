@@ -26,13 +26,10 @@ proc toml_value {value} {
 }
 
 # A figure with an optional bound: relation is <=, >=, or "range" with the bound as {low high}.
-proc figure {key value {relation ""} {bound ""} {label ""}} {
+proc figure {key value {relation ""} {bound ""}} {
   lappend ::figure_lines "$key = [toml_value $value]"
-  if {$label eq ""} {
-    set label $key
-  }
   if {$relation eq ""} {
-    puts [format "  %-44s %s" $label $value]
+    puts [format "  %-44s %s" $key $value]
     return
   }
   switch -- $relation {
@@ -48,7 +45,7 @@ proc figure {key value {relation ""} {bound ""} {label ""}} {
   if {!$ok} {
     incr ::figure_misses
   }
-  puts [format "  %-44s %-12s bound %s  %s" $label $value $text [expr {$ok ? "ok" : "MISS"}]]
+  puts [format "  %-44s %-12s bound %s  %s" $key $value $text [expr {$ok ? "ok" : "MISS"}]]
   lappend ::figure_lines "${key}_bound = [toml_value $text]"
 }
 
@@ -85,4 +82,26 @@ proc figure_run {title body} {
   puts "figures in $out"
   puts $result
   exit [expr {$::figure_misses ? 1 : 0}]
+}
+
+# Parasitics from a SPEF file, with a miss for every driver whose net the file covers only in
+# part. A net named like a cell, as the clock tree's roots are, loses its inner nodes this way.
+proc figure_read_spef {spef args} {
+  # the partial annotation figure stands for the reader's warning on each lost node
+  suppress_message STA 1652
+  read_spef {*}$args $spef
+  set report [file rootname [figure_env FIGURES_OUT]]_parasitics.rpt
+  report_parasitic_annotation -report_unannotated > $report
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  if {![regexp {Found (\d+) partially unannotated drivers\.([^F]*)} $text -> partial listing]} {
+    error "no partial annotation count in $report"
+  }
+  if {$partial} {
+    foreach driver [lrange [regexp -all -inline -line {^ \S+} $listing] 0 9] {
+      puts "  partly annotated:$driver"
+    }
+  }
+  figure partially_annotated_drivers $partial <= 0
 }

@@ -132,6 +132,7 @@ figure_run "Flops behind clock gates" {
   }
   figure flops $all
   figure gated_flops $all_gated
+  figure_note synchronizers "the synchronizers and the enable flops beside the gates are ungated by design and are counted"
   puts "  ungated flops by clock and unit:"
   foreach {group count} [lsort -stride 2 -index 1 -integer -decreasing $ungated_groups] {
     puts [format "    %-40s %d" $group $count]

@@ -56,19 +56,22 @@ def simulate(args, build, figures):
     cells = build / "cells.v"
     run([sys.executable, str(HERE / "cell_models.py"), "--kit", args.cell_models, "--out", str(cells)],
         build / "cell_models.log")
+    netlist = build / "netlist.v"
+    public = build / "public.vlt"
+    run([sys.executable, str(HERE / "sim_netlist.py"), args.netlist, str(netlist), "--vlt", str(public)],
+        build / "sim_netlist.log")
 
     # Icarus cannot compile the bench (unpacked structs), so the netlist runs on Verilator.
     binary = build / "obj_dir" / "sim"
-    sources = ([HERE / "trace.vlt", HERE / "power_top.sv"] + [ROOT / f for f in bench["files"]]
-               + [cells, Path(args.netlist).resolve()] + sorted((ROOT / "rtl" / "models").glob("*.sv")))
+    sources = ([HERE / "trace.vlt", public, HERE / "power_top.sv"] + [ROOT / f for f in bench["files"]]
+               + [cells, netlist] + sorted((ROOT / "rtl" / "models").glob("*.sv")))
     if binary.exists() and all(binary.stat().st_mtime > source.stat().st_mtime for source in sources):
         figures["simulator_build_s"] = 0.0
         print("simulator: up to date")
     else:
         shutil.rmtree(build / "obj_dir", ignore_errors=True)
-        command = ["verilator", "--binary", "--timing", "--trace", "--trace-underscore",
-                   "--trace-max-width", "2048", "-j", "4", "--timescale", "1ns/1ps",
-                   "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
+        command = ["verilator", "--binary", "--timing", "--trace", "--trace-max-width", "2048", "-j", "4",
+                   "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
                    "--top-module", "pcu_power_top", "-Mdir", str(build / "obj_dir"), "-o", "sim"]
         figures["simulator_build_s"] = round(run(command + [str(s) for s in sources], build / "verilator.log",
                                                  cwd=build), 1)
@@ -103,7 +106,8 @@ def simulate(args, build, figures):
         figures[f"{name}_dump_mb"] = round(dump.stat().st_size / 1e6, 1)
         if not re.search(r"^DUMP from_ns", log.read_text(errors="replace"), re.M):
             raise Miss(f"no dump started, log {log}")
-    (build / "windows.txt").write_text("".join(f"{name} {start} {end}\n" for name, (start, end) in windows.items()))
+    lines = [f"{name} {start} {end}\n" for name, (start, end) in windows.items()]
+    (build / "windows.txt").write_text("".join(lines))
     return windows
 
 
@@ -157,7 +161,7 @@ def main():
             print((build / f"{name}_saif.log").read_text().strip())
             record = build / f"power_{name}.toml"
             env = dict(os.environ, FIGURES_WINDOW=name, FIGURES_DB=args.db, FIGURES_LIBS=args.libs,
-                       FIGURES_SDC=args.sdc, FIGURES_SPEF=args.spef, FIGURES_VCD=str(saif),
+                       FIGURES_SDC=args.sdc, FIGURES_SPEF=args.spef, FIGURES_ACTIVITY=str(saif),
                        FIGURES_SCOPE=SCOPE.replace(".", "/"), FIGURES_OUT=str(record))
             elapsed = time.monotonic()
             result = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "4",
@@ -168,6 +172,9 @@ def main():
                 raise Miss(f"no power figures for {name}, log {build}/power_{name}.log")
             values = read_toml(record)
             if values.get("result") != "PASS":
+                for line in result.stdout.splitlines():
+                    if "MISS" in line or "partly" in line:
+                        print(f"{name}:{line}")
                 raise Miss(f"power of {name} failed its own checks, log {build}/power_{name}.log")
             power[name] = values
             figures[f"{name}_from_ns"] = start
@@ -179,7 +186,10 @@ def main():
             print(f"{name}: {start} to {end} ns, standard cells {values['standard_cell_w']:.4e} W, "
                   f"macros {values['macro_w']:.4e} W, coverage {values['activity_coverage']}, "
                   f"{time.monotonic() - elapsed:.0f} s")
+            table = record.with_suffix(".rpt").read_text().splitlines()
+            print("\n".join(line for line in table if line.strip()))
         figures["parasitics"] = power["load"]["parasitics"]
+        print(f"  {figures['parasitics']}")
 
         load = power["load"]["standard_cell_w"]
         if load <= 0:

@@ -9,9 +9,12 @@ module pcu_power_top;
   real dump_from_ns;
   real dump_to_ns;
 
+  // $dumpoff has no effect in Verilator, so each window gets a run of its own, which stops at the
+  // end of the window. The bench's checks have passed in a full run by then.
   initial begin
     if ($value$plusargs("dump_file=%s", dump_file)) begin
-      if (!$value$plusargs("dump_from_ns=%f", dump_from_ns) || !$value$plusargs("dump_to_ns=%f", dump_to_ns)) begin
+      if (!$value$plusargs("dump_from_ns=%f", dump_from_ns)
+          || !$value$plusargs("dump_to_ns=%f", dump_to_ns)) begin
         $fatal(1, "pcu_power_top: +dump_file needs +dump_from_ns and +dump_to_ns");
       end
       #(dump_from_ns);

@@ -57,6 +57,15 @@ def read_header(stream, scope):
     fail("no $enddefinitions")
 
 
+# A name that holds the divider, as the kept adders' cells do, is no SAIF identifier. The reader
+# takes the quoted form of an instance name, with its escapes, as the name itself.
+def saif_instance(name):
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$\[\]\\.]*", name):
+        return name
+    quoted = name.replace("\\", "\\\\").replace('"', '\\"')
+    return f'"{quoted}" cell'
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--vcd", required=True)
@@ -136,8 +145,11 @@ def main():
         high = signal.high + (end - max(signal.since, start) if signal.value == "1" else 0)
         return end - start - high, high, signal.toggles
 
+    # the simulation netlist's prefix on names that begin with an underscore
     def lookup(net):
         name = net.replace("\\", "")
+        if name.startswith("_"):
+            name = "pcu_n" + name
         code = scalars.get(name)
         if code is not None:
             return counters[code]
@@ -172,7 +184,7 @@ def main():
             out.write(f"(INSTANCE {name}\n")
         for instance, entries in instances.items():
             if instance:
-                out.write(f"(INSTANCE {instance}\n")
+                out.write(f"(INSTANCE {saif_instance(instance)}\n")
             out.write("  (NET\n")
             for pin, (low, high, toggles) in entries:
                 pin_name = pin.replace("[", "\\[").replace("]", "\\]")

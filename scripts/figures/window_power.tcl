@@ -10,7 +10,7 @@ figure_run "Power of the $::env(FIGURES_WINDOW) window" {
   set database [figure_input FIGURES_DB]
   set libraries [figure_env FIGURES_LIBS]
   set constraints [figure_input FIGURES_SDC]
-  set activity [figure_input FIGURES_VCD]
+  set activity [figure_input FIGURES_ACTIVITY]
   set scope [figure_env FIGURES_SCOPE]
   set spef [expr {[info exists ::env(FIGURES_SPEF)] ? $::env(FIGURES_SPEF) : ""}]
   puts "database $database"
@@ -27,18 +27,29 @@ figure_run "Power of the $::env(FIGURES_WINDOW) window" {
   if {[ord::get_db_block] eq "NULL"} {
     error "no block in $database"
   }
+
+  # every cell with logic needs a power view
   set macro_masters {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend macro_masters [[$inst getMaster] getName]
+  set missing {}
+  foreach master_name [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]] {
+    set master [[ord::get_db] findMaster $master_name]
+    if {[$master isBlock]} {
+      lappend macro_masters $master_name
+    }
+    if {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && [llength [get_lib_cells -quiet */$master_name]] == 0} {
+      lappend missing $master_name
     }
   }
+  if {[llength $missing]} {
+    error "no Liberty cell for [join $missing {, }]"
+  }
+
   set ::env(SIGNOFF_MODE) func
   set ::clock_tree_built 1
   read_sdc $constraints
   if {$spef ne "" && [file exists $spef]} {
-    read_spef $spef
     figure_note parasitics "parasitics from $spef"
+    figure_read_spef $spef
   } else {
     source [file join [file dirname [info script]] .. .. flow layer_rc.tcl]
     estimate_parasitics -placement
@@ -53,6 +64,7 @@ figure_run "Power of the $::env(FIGURES_WINDOW) window" {
 
   # activity coverage
   # A pin that the dump misses takes a propagated default activity, which can hide an idle block.
+  # Pins on the ungated clock roots take the clock's own activity, which is exact.
   set pins 0
   set annotated 0
   set missed {}
@@ -65,7 +77,7 @@ figure_run "Power of the $::env(FIGURES_WINDOW) window" {
     }
     incr pins
     set origin [lindex [get_property $pin activity] 2]
-    if {$origin in {vcd saif}} {
+    if {$origin in {vcd saif clock}} {
       incr annotated
     } elseif {[llength $missed] < 10} {
       lappend missed "[get_full_name $pin] ($origin)"

@@ -13,6 +13,7 @@ proc gate_flops {gate} {
   while {[llength $nets]} {
     set net [lindex $nets end]
     set nets [lreplace $nets end end]
+    if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
