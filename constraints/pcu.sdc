@@ -104,6 +104,11 @@ if {$shift} {
   set_output_delay {*}$compute -min 0 $scan_outputs
   set_output_delay {*}$fabric -max 1000 -add_delay $scan_outputs
   set_output_delay {*}$fabric -min 0 -add_delay $scan_outputs
+
+  # Scan mode bypasses the reset synchronizers, so a reset's release at their own flops is never
+  # used while shifting. Their removal checks are dropped and their recovery checks stay.
+  set_false_path -hold -from [get_ports {rst_n hresetn}] \
+    -to [get_cells {u_compute_reset.*_q* u_fabric_sees_compute_reset.*_q* u_compute_sees_fabric_reset.*_q*}]
 } else {
   # geometry interface, west edge
   set_input_delay {*}$compute -max 356 $geo_inputs

@@ -413,6 +413,33 @@ therefore about 90,000 cells, which the limit of 100,000 cells still covers, and
      - about 181 x 225 um
      - (11,330 + 6,973) / 0.46 = 39,800 um\ :sup:`2`, before scan and repair; fixed at RTL freeze
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 25ce29f, whose last change registers the counters' inputs after run 06 showed them as
+the only setup failures. The outline follows from the frozen netlist of run 07 at the planned 46% utilization, with
+macros counted, and from then on it stays as it is. Every later RTL change must give its reason from a report, a
+review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 07
+   * - cells after synthesis
+     - 82,829
+   * - standard-cell area after synthesis
+     - 10,728.6 um\ :sup:`2`
+   * - standard-cell area with scan flops, at the floorplan
+     - 12,496.8 um\ :sup:`2`
+   * - macro area
+     - 6,973.5 um\ :sup:`2`
+   * - core at 46%
+     - 42,658.3 um\ :sup:`2` (45.6% at the floorplan after rounding to rows and sites)
+   * - die
+     - 186.966 um wide (north and south edges) by 233.168 um high (west and east edges), 43,594.5 um\ :sup:`2`,
+       aspect 1.247
+
 Timing plan
 ~~~~~~~~~~~
 

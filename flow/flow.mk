@@ -152,8 +152,8 @@ handoff: $(FLOW_WORK)/finish.done
 	cp $(PCU_ROOT)/constraints/pcu.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)
 
-# layout picture for the README, from the final DEF
+# layout picture for the README, the flow's own picture of the final layout, made smaller
 .PHONY: picture
 picture: $(FLOW_WORK)/finish.done
-	$(or $(PYTHON_EXE),python3) $(PCU_ROOT)/scripts/layout_picture.py $(FLOW_RESULTS)/6_final.def \
-	  $(PCU_ROOT)/doc/layout.png 640
+	convert $(FLOW_BUILD)/reports/asap7/pcu/$(PCU_SOURCE_KIND)/final_all.webp.png -resize 480x -colors 128 -strip \
+	  $(PCU_ROOT)/doc/layout.png
