@@ -58,3 +58,25 @@ hold repair. Overflow is from a global route, where one was run.
      - not run
      - 12,542 um\ :sup:`2` at the floorplan, 13,025 placed
      - stage-8 constants through a kept adder
+   * - 06
+     - RTL of 600e94b, flow of 25ce29f
+     - global route; detailed route stopped
+     - -59.8 ps at global route
+     - -0.59 ns
+     - -48.1 ps at global route, repair running
+     - 0
+     - 20,170 at 90% of the first pass, stopped
+     - 12,942 um\ :sup:`2` placed, +9.0% in hold buffers at the clock tree
+     - first clock tree and global route
+   * - 07
+     - RTL of 25ce29f, flow of 9b7a79d
+     - GDS and full sign-off
+     - -23.0 ps (signoff, extracted)
+     - -0.13 ns
+     - -4.9 ps (signoff, FF)
+     - 0
+     - 0 (router); signoff's drc passed
+     - 14,818 um\ :sup:`2` (signoff), 12,497 at the floorplan
+     - first full pass to GDS and sign-off
+
+From run 06 on, timing is signoff's or OpenROAD's with propagated clocks, as each row says.
