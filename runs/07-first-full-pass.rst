@@ -64,15 +64,18 @@ The first full ``signoff run`` took 16 minutes and gave 23 passes and 5 failures
                       hold/func/FF: -0.004928 ns, scan_in[5] to u_record_store.rast_record[949]$_DFFE_PP_/SI
                       removal/shift/SS: -0.087683 ns, hresetn to u_compute_sees_fabric_reset.meta_q$_DFF_PN0_/RESETN
    FAIL  ir           drop/VSS: 13.897 % (at most 2), 97.3 mV at u_record_store.u_record_bank0_lo
-   FAIL  clocks       port_skew/func/SS/clk: 0.06624 ns (at most 0.04444) ... 33 of 1257 port registers over
+   FAIL  clocks       slew/func/TT: 94.681 ps (at most 60), u_prim_queue.read_pointer_q[3]$_SDFF_PN0_/CLK; 15 of 12484 pins over
+                      port_skew/func/SS/clk: 0.06624 ns (at most 0.04444) ... 33 of 1257 port registers over
    FAIL  electrical   slew/func/SS: 44 pins over; worst _095312_/A1 0.3354 ns (at most 0.32)
    FAIL  rtl          registers: 87 of 13141 registers' next states differ from the RTL: u_config_sync.scissor_q[1][0] ...
    PASS  equiv, gatesim (24 of 24), lvs, drc, routing, power (109.13 mW), crossings, structure, sdc, constrained,
          exceptions, placement, macros, grid, corners, parasitics, bench, coverage, mutants, size, goals, lock
 
 The removal failure was on the reset synchronizers' own flops in shift mode, whose outputs ``scan_mode`` bypasses.
-Commit 664d201 drops those removal checks in shift with a written reason, and a timing run of signoff on the same
-layout then passed every removal item. The other failures stand in ``signoff/pending``:
+Commit 664d201 drops those removal checks in shift with a written reason. A second full ``signoff run`` on the same
+layout with that SDC (16 minutes, ``--record``, which wrote ``runs/signoff.csv``) passed every removal item and
+ended with 23 passes, the listed misses open, and ``clocks`` failed on its clock-pin slew, which the pending list
+did not name yet and now does. The other failures stand in ``signoff/pending``:
 
 * Setup, -23.0 ps on 24 endpoints. Hold repair put five buffers on the record store's write pointer, on the part of
   its net that it shares with the bank address pins, and the path then fans out 87 ways to the output registers.
@@ -80,6 +83,7 @@ layout then passed every removal item. The other failures stand in ``signoff/pen
 * IR drop, 13.9%. The worst points are the north record macros. Their M4 supply pins meet only the M5 straps of
   0.12 um every 10.8 um, because no M6 strap may cross them, and each macro is taken at 2 mW.
 * Port skew, 66 ps against 44 ps on 33 of 1,257 port registers, the geometry input registers on the free tree.
+* Clock-pin slew, 94.7 ps at TT against 60 ps on 15 clock pins.
 * Slew, 44 pins at most 15 ps over the 320 ps limit.
 * The RTL check matched the unpacked array ``scissor_q`` to the wrong netlist registers. The final netlist is proved
   equal to the synthesized one, and gatesim passed every bench run on both netlists.

@@ -11,9 +11,9 @@ pcu,bench_load_to_ns,1774
 pcu,cell_area_um2,14817.7
 pcu,core_area_um2,42658.3
 pcu,die_area_um2,43594.5
-pcu,excepted_endpoints,2794
-pcu,exceptions,11
-pcu,hold_slack_ns,-0.087683
+pcu,excepted_endpoints,2800
+pcu,exceptions,12
+pcu,hold_slack_ns,-0.004928
 pcu,max_delays_ns,9.27192
 pcu,period_ns,0.8888
 pcu,power_mw,109.128

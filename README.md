@@ -11,7 +11,7 @@ and it is hardened flat on ASAP7 at 1.125 GHz and placed eight times in the GPU.
 
 **Status: not signed off.** Run 07 took the frozen RTL from synthesis to GDS, and the full `signoff run` in both
 modes passed 23 checks and failed 5 (slack, clocks, electrical, ir, rtl). Every miss stands in `signoff/pending`
-with its figure and cause; the largest is the static IR drop. The RTL is frozen (see below).
+with its figure and cause, and none has a 'tool:' reason; the largest is the static IR drop. The RTL is frozen (see below).
 
 ## Targets and measured results
 
@@ -99,8 +99,8 @@ installs the Debian packages it uses and stops if a tool is missing.
 ## Open items
 
 * The five sign-off failures in `signoff/pending`: static IR drop (13.9% against 2%), setup (-23 ps) and hold
-  (-4.9 ps) slack, port-register skew (66 ps against 44 ps), slew on 44 pins, and the RTL check's register matching
-  in `scissor_q`. No ECO stage on the routed database is written yet, and the power grid needs stronger straps over
+  (-4.9 ps) slack, port-register skew (66 ps against 44 ps), clock-pin slew (94.7 ps at TT against 60 ps on 15
+  pins), slew on 44 data pins, and the RTL check's register matching in `scissor_q`. No ECO stage on the routed database is written yet, and the power grid needs stronger straps over
   the record macros.
 * The project's clock-tree script misses its own bounds: 502.8 ps of insertion at SS (bound 355.5 ps) and 105.5 ps
   of skew (bound 88.9 ps).
