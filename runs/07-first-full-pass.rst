@@ -139,5 +139,6 @@ What was not done
 -----------------
 
 No ECO stage on the routed database was written, so the setup, hold and slew misses are as detailed routing left
-them. The power grid was not redesigned, and the IR drop is the largest miss. The hand-off views (``make handoff``)
-were not built in this run.
+them. The power grid was not redesigned, and the IR drop is the largest miss. The abstract LEF and the Liberty views at
+SS and FF were written from the final database by the flow's abstract step, one corner a session, but not through
+``make handoff``, and ``make signoff`` was not run as one command.

@@ -104,8 +104,11 @@ installs the Debian packages it uses and stops if a tool is missing.
   the record macros.
 * The project's clock-tree script misses its own bounds: 502.8 ps of insertion at SS (bound 355.5 ps) and 105.5 ps
   of skew (bound 88.9 ps).
-* The hand-off views (`make handoff`) have not been built from run 07 yet. Its Liberty views keep the SDC's driving
-  cell on the clock ports.
+* The abstract LEF and the Liberty views at SS and FF of run 07 were written, each corner in a session of its own,
+  but `make handoff` as one target has not been run. The Liberty views keep the SDC's driving cell on the clock
+  ports, which counts that cell into every arc.
+* `make signoff` has not been run as one command from a clean checkout. Its stages were run one by one for run 07
+  (the flow to GDS, the project's scripts and their bad inputs, and two full `signoff run`s).
 * Two mutants survive: a lost reset on a lane's stage-8 valid bit, which the minimum reset length flushes, and a
   stuck bit in a constant of the stage-8 determinant adder of lane 1.
 * The four-state simulation covers idle operation after both resets only, and the scan simulation covers shift
