@@ -11,7 +11,9 @@ and it is hardened flat on ASAP7 at 1.125 GHz and placed eight times in the GPU.
 
 **Status: not signed off.** Run 07 took the frozen RTL from synthesis to GDS, and the full `signoff run` in both
 modes passed 23 checks and failed 5 (slack, clocks, electrical, ir, rtl). Every miss stands in `signoff/pending`
-with its figure and cause, and none has a 'tool:' reason; the largest is the static IR drop. The RTL is frozen (see below).
+with its figure and cause, and none has a 'tool:' reason; the largest is the static IR drop. With the pending list
+as committed, a `signoff run --only clocks` on the same layout ended open, and every other failed check of the full
+run was already open; the whole run has not been repeated with the final list. The RTL is frozen (see below).
 
 ## Targets and measured results
 
