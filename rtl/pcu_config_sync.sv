@@ -42,7 +42,6 @@ module pcu_config_sync (
   logic        config_valid_q;
   logic        control_enable_q;
   logic [2:0]  cull_mode_q;
-  logic [27:0] scissor_q [16];
   logic [31:0] prim_count_q;
   logic [31:0] survivor_count_q;
 
@@ -114,19 +113,23 @@ module pcu_config_sync (
     end
   end
 
+  // Each shadow is a plain vector of its own generate block. As an unpacked array, synthesis named its flops
+  // after the table's 56-bit entries, which the RTL's names do not match.
   for (genvar n = 0; n < 16; n++) begin : g_scissor
+    logic [27:0] scissor_q;
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        scissor_q[n] <= SCISSOR_RESET;
+        scissor_q <= SCISSOR_RESET;
       end else if (shadow_write && index_q == INDEX_SCISSOR_FIRST + 5'(n)) begin
-        scissor_q[n] <= data_q;
+        scissor_q <= data_q;
       end
     end
   end
 
   // Entry n holds SCISSOR_Y[n] above SCISSOR_X[n], each with MAX above MIN
   for (genvar n = 0; n < 8; n++) begin : g_scissor_table
-    assign scissor_table[56 * n +: 56] = {scissor_q[2 * n + 1], scissor_q[2 * n]};
+    assign scissor_table[56 * n +: 56] = {g_scissor[2 * n + 1].scissor_q, g_scissor[2 * n].scissor_q};
   end
 
   always_ff @(posedge clk) begin
