@@ -1,7 +1,3 @@
-# Power grid: the M6 keep-outs come off, then the supply connections are checked
-
-foreach obstruction $::strap_keepouts {
-  odb::dbObstruction_destroy $obstruction
-}
+# Power grid: supply connections checked once the grid is built
 
 source [file join [file dirname [info script]] supply_check.tcl]
