@@ -34,7 +34,7 @@ FLOORPLAN_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl plan.tcl pins.tcl
   $(PCU_ROOT)/scripts/check_floorplan.tcl
 PLACE_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl supply_check.tcl scan_stitch.tcl placed_supply_check.tcl report_placed.tcl) \
   $(PCU_ROOT)/scripts/check_floorplan.tcl
-CTS_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl clock_tree.tcl post_cts.tcl)
+CTS_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl clock_tree.tcl post_cts.tcl port_registers.tcl)
 ROUTE_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl)
 
 .PHONY: synth floorplan place cts route finish check-floorplan check-floorplan-test flow-clean FORCE
@@ -144,7 +144,7 @@ HANDOFF := $(PCU_ROOT)/build/handoff
 .PHONY: handoff
 handoff: $(FLOW_WORK)/finish.done
 	for corner in slow fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner CORNERS=$$corner || exit 1; \
 	done
 	mkdir -p $(HANDOFF)
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/

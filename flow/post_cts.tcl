@@ -125,6 +125,12 @@ foreach entry $::memory_clock_pins {
 }
 
 estimate_parasitics -placement
+source [file join [file dirname [info script]] port_registers.tcl]
+rebalance_port_registers clk 25.0 [ord::microns_to_dbu 60.0] 0
+shorten_delay_chains clk 25.0
+estimate_parasitics -placement
+rebalance_port_registers clk 25.0 [ord::microns_to_dbu 60.0]
+estimate_parasitics -placement
 report_clock_skew
 
 repair_timing_helper

@@ -1,0 +1,240 @@
+# Port registers onto leaves of their own clock domain near the mean arrival
+#
+# Port budgets count from the mean arrival at the registers of the clock, and every register on a
+# port path must lie within 5% of the period of that mean. The builder balances the free tree
+# against the gated trees only coarsely, so a register outside the window moves to another leaf
+# below the same gate (or on the free tree) whose arrival, with its new wire at 0.4 ps/um, is
+# nearest the mean. Leaves further than the reach are not used.
+
+proc clock_domain_root {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return $net
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^(BUF|CLKBUF|HB)} $master]} {
+      return $net
+    }
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net $input
+  }
+}
+
+proc pin_arrival {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    return ""
+  }
+  get_property $pin arrival_max_rise
+}
+
+proc rebalance_port_registers {clock_name window reach {apply 1}} {
+  set block [ord::get_db_block]
+  set wire_delay 0.4
+
+  # mean over the registers of this clock
+  set registers {}
+  foreach cell [all_registers -clock [get_clocks $clock_name] -edge_triggered] {
+    lappend registers [sta::sta_to_db_inst $cell]
+  }
+  set total 0.0
+  set count 0
+  foreach inst $registers {
+    set arrival [pin_arrival "[$inst getName]/CLK"]
+    if {[string is double -strict $arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "port_registers: no registers of $clock_name"
+  }
+  set mean [expr {$total / $count}]
+
+  # registers on port paths
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![regexp {^(clk|hclk|rst_n|hresetn|scan_.*)$} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  # OpenSTA has aborted here with several threads searching from the ports.
+  set_thread_count 1
+  set port_registers [dict create]
+  foreach path_end [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set iterm [sta::sta_to_db_pin [get_property $path_end endpoint]]
+    if {$iterm ne "NULL"} {
+      dict set port_registers [[$iterm getInst] getName] 1
+    }
+  }
+  foreach path_end [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 100] {
+    set iterm [sta::sta_to_db_pin [get_property $path_end startpoint]]
+    if {$iterm ne "NULL"} {
+      dict set port_registers [[$iterm getInst] getName] 1
+    }
+  }
+
+  set moved 0
+  set stuck 0
+  foreach inst $registers {
+    set name [$inst getName]
+    if {![dict exists $port_registers $name]} continue
+    set arrival [pin_arrival "$name/CLK"]
+    if {![string is double -strict $arrival] || abs($arrival - $mean) <= $window} continue
+
+    set iterm [$inst findITerm CLK]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set chosen ""
+    set best ""
+    foreach entry [tree_nets [clock_domain_root [$iterm getNet]]] {
+      lassign $entry net inverted
+      if {$inverted || ![clocks_registers $net]} continue
+      set driver [net_driver $net]
+      if {$driver eq ""} continue
+      lassign [center_of [$driver getInst]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance > $reach} continue
+      set leaf_arrival [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      if {![string is double -strict $leaf_arrival]} continue
+      set score [expr {abs($leaf_arrival + $wire_delay * [ord::dbu_to_microns $distance] - $mean)}]
+      if {$best eq "" || $score < $best} {
+        set best $score
+        set chosen $net
+      }
+    }
+    if {$chosen eq "" || $best >= abs($arrival - $mean) - 5.0} {
+      incr stuck
+      puts [format "port_registers: %s stays at %.1f ps (mean %.1f)" $name $arrival $mean]
+      continue
+    }
+    if {$apply} {
+      $iterm connect $chosen
+    }
+    incr moved
+    puts [format "port_registers: %s from %.1f ps onto %s, expected within %.1f ps of the mean" \
+      $name $arrival [$chosen getName] $best]
+  }
+  set_thread_count $::env(NUM_CORES)
+  set ::port_registers_mean $mean
+  set ::port_registers_set $port_registers
+  puts [format "port_registers: %s mean %.1f ps, %d port registers" $clock_name $mean [dict size $port_registers]]
+  puts [format "port_registers: %s mean %.1f ps, %d registers moved, %d left outside %.0f ps" \
+    $clock_name $mean $moved $stuck $window]
+}
+
+# Delay chains above late port registers
+# Where a whole branch is late, no leaf of it is early enough. The builder balances such a branch
+# with a chain of delay buffers under its gate. The branch then hangs from an earlier net of that
+# chain, skipping as many buffers as bring the mean of its port registers nearest the mean of the
+# clock, and the skipped buffers are removed.
+proc branch_registers {net} {
+  set registers {}
+  foreach entry [tree_nets $net] {
+    lassign $entry branch_net inverted
+    foreach iterm [$branch_net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+          [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers [$iterm getInst]
+      }
+    }
+  }
+  return $registers
+}
+
+proc shorten_delay_chains {clock_name window {apply 1}} {
+  set mean $::port_registers_mean
+  set done [dict create]
+  set shortened 0
+  foreach name [dict keys $::port_registers_set] {
+    set inst [[ord::get_db_block] findInst $name]
+    set arrival [pin_arrival "$name/CLK"]
+    if {![string is double -strict $arrival] || $arrival - $mean <= $window} continue
+
+    # clock nets from the register up to the gate or the port
+    set path {}
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+      lappend path $net
+      set driver [net_driver $net]
+      if {$driver eq "" || ![regexp {^(BUF|CLKBUF|HB)} [[[$driver getInst] getMaster] getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+
+    # the lowest single-load net feeds the branch's top buffer; the chain goes on above it
+    set first ""
+    for {set index 1} {$index < [llength $path]} {incr index} {
+      if {[llength [[lindex $path $index] getITerms]] == 2} {
+        set first $index
+        break
+      }
+    }
+    if {$first eq ""} continue
+    set chain [list [lindex $path $first]]
+    for {set index [expr {$first + 1}]} {$index < [llength $path]} {incr index} {
+      lappend chain [lindex $path $index]
+      if {[llength [[lindex $path $index] getITerms]] != 2} break
+    }
+    if {[llength $chain] < 2} continue
+    set top_buffer [[net_driver [lindex $path [expr {$first - 1}]]] getInst]
+    if {[dict exists $done [$top_buffer getName]]} continue
+    set branch [[$top_buffer findITerm Y] getNet]
+
+    # the branch's port registers and their mean offset
+    set offsets {}
+    foreach register [branch_registers $branch] {
+      if {[dict exists $::port_registers_set [$register getName]]} {
+        lappend offsets [expr {[pin_arrival "[$register getName]/CLK"] - $mean}]
+      }
+    }
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    set input_arrival [pin_arrival "[$top_buffer getName]/A"]
+    set chosen ""
+    set best ""
+    foreach chain_net [lrange $chain 1 end] {
+      set driver [net_driver $chain_net]
+      if {$driver eq ""} continue
+      set chain_arrival [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      if {![string is double -strict $chain_arrival]} continue
+      set score [expr {abs($offset - ($input_arrival - $chain_arrival))}]
+      if {$best eq "" || $score < $best} {
+        set best $score
+        set chosen $chain_net
+      }
+    }
+    dict set done [$top_buffer getName] 1
+    if {$chosen eq "" || $best >= abs($offset)} continue
+    puts [format "port_registers: branch of %s (%d port registers, mean offset %.1f ps) onto %s, offset after %.1f ps" \
+      [$top_buffer getName] [llength $offsets] $offset [$chosen getName] [expr {$best}]]
+    if {$apply} {
+      set skipped {}
+      set walk [[$top_buffer findITerm A] getNet]
+      while {$walk ne $chosen} {
+        set driver_inst [[net_driver $walk] getInst]
+        lappend skipped $driver_inst
+        set walk [[$driver_inst findITerm A] getNet]
+      }
+      [$top_buffer findITerm A] connect $chosen
+      foreach buffer $skipped {
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        if {[llength [$output getITerms]] == 0} {
+          odb::dbNet_destroy $output
+        }
+      }
+    }
+    incr shortened
+  }
+  puts "port_registers: $shortened delay chains shortened"
+}
