@@ -115,6 +115,17 @@ def test_degenerate_nan_guard():
     assert not classify(guard, 0, config).survive
 
 
+def test_degenerate_at_full_range():
+    # edge constants of about 2^41 that cancel exactly
+    line = [Vertex(-1209342, 148188), Vertex(-777669, -1339224), Vertex(-1497124, 1139796)]
+    config = Config()
+    config.cull_mode = 0
+    for winding in (0, 1):
+        result = classify(line, encode_descriptor([0, 1, 2], 0, winding, 0, 0), config)
+        assert result.determinant == 0 and not result.survive
+        assert result.classes == {'degenerate'}
+
+
 def test_inner_coverage():
     big = [Vertex(0, 0), Vertex(256 * 8, 0), Vertex(0, 256 * 8)]
     result = classify(big, 0, Config())
