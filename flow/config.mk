@@ -72,3 +72,10 @@ export SETUP_SLACK_MARGIN = 5
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
+
+# eco
+# The ECO also loads the typical corner, at which clock-pin slew is judged.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ECO_CLOCK_SLEW_PS = 60
+export ECO_SETUP_MARGIN  = 10
+export ECO_HOLD_MARGIN   = 5

@@ -36,8 +36,10 @@ PLACE_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl supply_check.tcl scan
   $(PCU_ROOT)/scripts/check_floorplan.tcl
 CTS_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl clock_tree.tcl post_cts.tcl port_registers.tcl)
 ROUTE_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl)
+ECO_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl eco_extract.tcl eco.tcl eco_ports.tcl clock_nets.tcl port_registers.tcl) \
+  $(PCU_ROOT)/constraints/pcu.sdc
 
-.PHONY: synth floorplan place cts route finish check-floorplan check-floorplan-test flow-clean FORCE
+.PHONY: synth floorplan place cts route eco finish check-floorplan check-floorplan-test flow-clean FORCE
 FORCE:
 
 synth: $(FLOW_WORK)/constraints.done
@@ -45,6 +47,7 @@ floorplan: $(FLOW_WORK)/floorplan.done
 place: $(FLOW_WORK)/place.done
 cts: $(FLOW_WORK)/cts.done
 route: $(FLOW_WORK)/route.done
+eco: $(FLOW_WORK)/eco.done
 finish: $(FLOW_WORK)/finish.done
 
 $(FLOW_WORK)/stamps/synth: FORCE
@@ -64,6 +67,9 @@ $(FLOW_WORK)/stamps/cts: FORCE
 
 $(FLOW_WORK)/stamps/route: FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),libraries|routing)
+
+$(FLOW_WORK)/stamps/eco: FORCE
+	$(call content_stamp,$(ECO_INPUTS),libraries|eco)
 
 # synthesis
 $(FLOW_WORK)/synth.done: $(FLOW_WORK)/stamps/synth
@@ -109,8 +115,18 @@ $(FLOW_WORK)/route.done: $(FLOW_WORK)/cts.done $(FLOW_WORK)/stamps/route
 	$(ORFS) do-route
 	@touch $@
 
+# The router's database is kept once, and every ECO run starts again from that copy.
+$(FLOW_RESULTS)/5_3_route_unfixed.odb: $(FLOW_WORK)/route.done
+	cp $(FLOW_RESULTS)/5_route.odb $@
+
+# routed ECO: clock leaf splits, slew and timing repair on extracted parasitics, reroute
+$(FLOW_WORK)/eco.done: $(FLOW_RESULTS)/5_3_route_unfixed.odb $(FLOW_WORK)/stamps/eco
+	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	@touch $@
+
 # final report, netlist, parasitics and GDS
-$(FLOW_WORK)/finish.done: $(FLOW_WORK)/route.done
+$(FLOW_WORK)/finish.done: $(FLOW_WORK)/eco.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	@touch $@
