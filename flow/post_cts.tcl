@@ -3,57 +3,13 @@
 
 set block [ord::get_db_block]
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] clock_nets.tcl]
 
 # Port budgets count from the mean clock arrival once the tree is built, so the SDC is read
 # again here. ORFS has dropped SDC_FILE by this stage.
 set ::clock_tree_built 1
 read_sdc $::env(PCU_SDC)
 estimate_parasitics -placement
-
-# nets of the tree below one net with the depth of inversion, through buffers and inverters
-proc tree_nets {net} {
-  set nets {}
-  set queue [list [list $net 0]]
-  while {[llength $queue]} {
-    set queue [lassign $queue entry]
-    lappend nets $entry
-    lassign $entry current inverted
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(BUF|CLKBUF|HB|INV)} $master]} continue
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend queue [list $output [expr {[string match INV* $master] ? !$inverted : $inverted}]]
-      }
-    }
-  }
-  return $nets
-}
-
-proc clocks_registers {net} {
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] ne "" && [[$iterm getMTerm] getName] eq "CLK" &&
-        [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc center_of {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
 # mean arrival at the registers of clk
 set arrivals {}
