@@ -213,12 +213,15 @@ proc route_changed {route_args} {
     if {![catch {tee -variable output [list detailed_route {*}$route_args]} error]} {
       return
     }
-    set pins [regexp -all -inline {No access point for (\S+) } $output]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
     if {$error ne "DRT-1231" || $attempt == 3 || ![llength $pins]} {
       error $error
     }
     foreach {match pin} $pins {
       set iterm [[ord::get_db_block] findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin]]
+      }
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
         puts "eco: rerouting [[$iterm getNet] getName] for $pin"
         destroy_wire [[$iterm getNet] getName]
