@@ -78,5 +78,15 @@ hold repair. Overflow is from a global route, where one was run.
      - 0 (router); signoff's drc passed
      - 14,818 um\ :sup:`2` (signoff), 12,497 at the floorplan
      - first full pass to GDS and sign-off
+   * - 08
+     - d55b5bf from a clean checkout (``make signoff``)
+     - GDS and full sign-off; the ECO stopped in detailed routing
+     - -24.9 ps (signoff, extracted)
+     - -0.28 ns
+     - -27.0 ps (signoff, SS)
+     - 0
+     - 0 (router); signoff's drc passed
+     - 15,124 um\ :sup:`2` (signoff), 13,105 placed
+     - new power grid (IR 13.9% to 2.61%), port registers, RTL check proved
 
 From run 06 on, timing is signoff's or OpenROAD's with propagated clocks, as each row says.

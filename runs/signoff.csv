@@ -8,16 +8,16 @@ pcu,bench_idle_stalled_to_ns,3228.1
 pcu,bench_latency_cycles,13
 pcu,bench_load_from_ns,437.3
 pcu,bench_load_to_ns,1774
-pcu,cell_area_um2,14817.7
-pcu,core_area_um2,42658.3
-pcu,die_area_um2,43594.5
-pcu,excepted_endpoints,2800
+pcu,cell_area_um2,15123.9
+pcu,core_area_um2,43133.5
+pcu,die_area_um2,44040.9
+pcu,excepted_endpoints,2768
 pcu,exceptions,12
-pcu,hold_slack_ns,-0.004928
+pcu,hold_slack_ns,-0.02699
 pcu,max_delays_ns,9.27192
 pcu,period_ns,0.8888
-pcu,power_mw,109.128
-pcu,setup_slack_ns,-0.022973
-pcu,synth_cells,89914
-pcu,timed_endpoints,54741
-pcu,wire_length_um,686625
+pcu,power_mw,111.146
+pcu,setup_slack_ns,-0.024918
+pcu,synth_cells,92077
+pcu,timed_endpoints,54709
+pcu,wire_length_um,704488
