@@ -198,10 +198,48 @@ dict for {name record} [net_records [cell_places]] {
     lappend changed $name
   }
 }
+set changed_count [llength $changed]
+
+# nets of the cells beside each new, moved or resized cell
+# In an incremental route the router gives access points only to the pins of the nets that it
+# routes. A later pass that rips up a routed net beside a changed cell then stops on DRT-1231, as
+# the first ECO of run 08 did after 55 minutes, so those nets are rerouted as well.
+set bin [ord::microns_to_dbu 5.0]
+set margin [ord::microns_to_dbu 1.0]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+}
+set neighbour_nets [dict create]
+dict for {name place} [cell_places] {
+  if {[dict exists $before_places $name] && [dict get $before_places $name] eq $place} continue
+  set box [[$block findInst $name] getBBox]
+  set x_low [expr {[$box xMin] - $margin}]
+  set x_high [expr {[$box xMax] + $margin}]
+  set y_low [expr {[$box yMin] - $margin}]
+  set y_high [expr {[$box yMax] + $margin}]
+  for {set bin_x [expr {$x_low / $bin - 1}]} {$bin_x <= $x_high / $bin} {incr bin_x} {
+    for {set bin_y [expr {$y_low / $bin - 1}]} {$bin_y <= $y_high / $bin} {incr bin_y} {
+      if {![dict exists $bins $bin_x,$bin_y]} continue
+      foreach other [dict get $bins $bin_x,$bin_y] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high ||
+            [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+          dict set neighbour_nets [$net getName] 1
+        }
+      }
+    }
+  }
+}
+set changed [lsort -unique [concat $changed [dict keys $neighbour_nets]]]
 foreach name $changed {
   destroy_wire $name
 }
-puts "eco: [llength $changed] nets to reroute"
+puts "eco: [llength $changed] nets to reroute, $changed_count of them changed"
 log_cmd global_route -end_incremental
 
 # detailed route
