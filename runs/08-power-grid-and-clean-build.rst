@@ -208,8 +208,11 @@ The whole ``signoff run --record`` was then run again on the same layout, alone,
 
 The RTL check now proves every register, so its pending row is removed. The slack check fails rather than stays
 open because hold now also misses at SS and TT, which the pending list of run 07 did not name. The IR drop is a
-fifth of run 07's but still above 2%, at the register file whose own grid was meant to take it to 1.2%; the
-difference between the study and this layout is not explained yet. The die is 1% larger than the frozen outline,
+fifth of run 07's but still above 2%, at the register file whose own grid was meant to take it to 1.2%. The study's
+own solver, run on this run's final database and on sign-off's export of it with this run's instance powers and
+without rebuilding the grid, gives 1.16% (8.1 mV worst, 3.07 mV on average, against sign-off's 18.3 and 3.67 mV).
+On run 07 the two agreed to 0.1 point, so the difference comes from the new register-file grid and is not
+explained yet. The die is 1% larger than the frozen outline,
 because the floorplan still sizes the core from the netlist, which grew with the scissor shadows' enable
 multiplexers.
 
