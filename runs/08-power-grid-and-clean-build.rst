@@ -230,4 +230,9 @@ parasitics it found, and then repaired before rerouting::
 Its detailed routing of the 1,152 changed nets stopped after 55 minutes, at the start of the third pass, with
 ``DRT-1231`` on two scan pins of untouched nets (``u_lane0.stage5_fields[162]/SE``,
 ``u_lane1.stage7_push_pixels[61]/SI``). The stage's retry did not recognise the router's wording and gave up;
-commit 581cfe3 corrects it. No ECO has yet been routed to the end, so run 08's misses above stand.
+commit 581cfe3 corrects it.
+
+A second run also rerouted the nets of every cell beside a changed one (12,316 nets in all). It stopped on the
+same two pins, at the same point of the third pass, 43 minutes into routing, so those two nets were not among the
+neighbours and the extra nets did not help. Its retry then destroyed the two nets' wires and started detailed
+routing again. No ECO has yet been routed to the end, so run 08's misses above stand.

@@ -117,9 +117,10 @@ installs the Debian packages it uses and stops if a tool is missing.
 * The misses of run 08 in `signoff/pending`: setup (-24.9 ps) and hold (-27.0 ps) slack, data slew on 76 pins,
   clock-pin slew (102.5 ps at TT against 60 ps on 11 pins), port-register skew (59 ps against 44 ps), and the
   static IR drop (2.61% against 2%, at a register file, where the grid study on run 07's layout gave 1.19%).
-* The routed ECO stage has not yet routed to the end. Its first run on run 08 repaired every timing and slew miss
-  above in its own timing, with setup at -2.0 ps, and then stopped 55 minutes into detailed routing on
-  `DRT-1231`, which its retry did not recognise; the retry is corrected but has not been exercised.
+* The routed ECO stage has not yet routed to the end. Its runs on run 08 repaired every timing and slew miss
+  above in their own timing, with setup at -2.0 ps, and then stopped in the third pass of detailed routing on
+  `DRT-1231`, on two scan pins of untouched nets. The first run's retry did not recognise the message; the second
+  run's retry rerouted those two nets and started detailed routing again.
 * The project's clock-tree script misses its own bounds: 547.6 ps of insertion at SS (bound 355.5 ps) and
   123.2 ps of skew (bound 88.9 ps). The port-register moves add to the skew.
 * The idle power script gave no idle figures on run 08: 4,106 pins behind the register files' read data keep no
