@@ -119,8 +119,9 @@ installs the Debian packages it uses and stops if a tool is missing.
   static IR drop (2.61% against 2%, at a register file, where the grid study on run 07's layout gave 1.19%).
 * The routed ECO stage has not yet routed to the end. Its runs on run 08 repaired every timing and slew miss
   above in their own timing, with setup at -2.0 ps, and then stopped in the third pass of detailed routing on
-  `DRT-1231`, on two scan pins of untouched nets. The first run's retry did not recognise the message; the second
-  run's retry rerouted those two nets and started detailed routing again.
+  `DRT-1231`, on scan pins of untouched nets. The first run's retry did not recognise the message. The second
+  run's retry rerouted those nets and stopped again on another scan pin, and its last attempt was stopped by hand
+  for time. A retry by pin repeats the whole detailed route and does not converge; see the run 08 record.
 * The project's clock-tree script misses its own bounds: 547.6 ps of insertion at SS (bound 355.5 ps) and
   123.2 ps of skew (bound 88.9 ps). The port-register moves add to the skew.
 * The idle power script gave no idle figures on run 08: 4,106 pins behind the register files' read data keep no
