@@ -162,6 +162,12 @@ if {$shift} {
     set_multicycle_path -setup 5 -from $scan_inputs
     set_multicycle_path -hold 4 -from $scan_inputs
 
+    # The first flop of a chain may be a port register on a late gated branch. In run 08 routing
+    # made those clocks 37 ps later than the flow had estimated, and scan_in[6] missed hold by
+    # 27 ps at sign-off, so the flow repairs the scan inputs' hold against an input 40 ps early.
+    set_input_delay {*}$compute -min -40 $compute_scan_in
+    set_input_delay {*}$fabric -min -40 $fabric_scan_in
+
     # With scan_en free, the test controls reach the registers of the other clock as well, under
     # the same shift period.
     set_max_delay [expr {5 * $compute_period}] -ignore_clock_latency \

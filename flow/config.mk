@@ -36,11 +36,10 @@ export PCU_CLOCK_GATE         = ICGx1_ASAP7_75t_L
 export PCU_CLOCK_GATE_MIN_FLOPS = 4
 
 # floorplan
-# Until the outline is frozen, the core is sized from the netlist at the planned utilization,
-# macros included.
-export CORE_UTILIZATION  = 46
-export CORE_ASPECT_RATIO = 1.25
-export CORE_MARGIN       = 1.08
+# The outline frozen at RTL freeze: 46% utilization of run 07's netlist with the macros, 1.25:1,
+# long edges west and east, and a 1.08 um margin to the core.
+export DIE_AREA  = 0 0 186.966 233.168
+export CORE_AREA = 1.08 1.08 185.886 232.088
 export FOOTPRINT_TCL     = $(PCU_ROOT)/flow/pins.tcl
 export PRE_FLOORPLAN_TCL  = $(PCU_ROOT)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(PCU_ROOT)/flow/macros.tcl
@@ -59,6 +58,9 @@ export POST_GLOBAL_PLACE_TCL = $(PCU_ROOT)/flow/supply_check.tcl
 export PRE_RESIZE_TCL    = $(PCU_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PCU_ROOT)/flow/placed_supply_check.tcl
 export SKIP_REPORT_METRICS = 1
+# Run 08's routed layout had 76 pins over the 320 ps slew limit at SS, up to 383 ps, where
+# repair before routing had left none, so repair_design, from placement on, aims 20% under the limit.
+export SLEW_MARGIN = 20
 
 # clock tree
 # A BUFx12 tree with a BUFx24 root on each clock net
@@ -68,7 +70,9 @@ export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(PCU_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 5
+# Run 08's detailed route took 30 ps from the setup slack that global route left on the record
+# store's write pointer, so repair aims 25 ps above the limit.
+export SETUP_SLACK_MARGIN = 25
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M4

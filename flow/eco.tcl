@@ -252,7 +252,7 @@ proc route_changed {route_args} {
       return
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$error ne "DRT-1231" || $attempt == 3 || ![llength $pins]} {
+    if {$error ne "DRT-1231" || $attempt == 2 || ![llength $pins]} {
       error $error
     }
     foreach {match pin} $pins {

@@ -122,7 +122,15 @@ $(FLOW_RESULTS)/5_3_route_unfixed.odb: $(FLOW_WORK)/route.done
 # routed ECO: clock leaf splits, slew and timing repair on extracted parasitics, reroute
 $(FLOW_WORK)/eco.done: $(FLOW_RESULTS)/5_3_route_unfixed.odb $(FLOW_WORK)/stamps/eco
 	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	@# When the ECO stops, the router's layout goes on unchanged, and the status file says so;
+	@# make signoff counts that as a failed step.
+	if $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco; then \
+	  echo "applied" > $(FLOW_WORK)/eco.status; \
+	else \
+	  echo "not applied: the ECO stopped, see $(FLOW_LOGS)/5_5_eco.log" > $(FLOW_WORK)/eco.status; \
+	  cp $(FLOW_RESULTS)/5_3_route_unfixed.odb $(FLOW_RESULTS)/5_route.odb; \
+	fi
+	@cat $(FLOW_WORK)/eco.status
 	@touch $@
 
 # final report, netlist, parasitics and GDS
@@ -138,7 +146,7 @@ check-floorplan: $(FLOW_WORK)/place.done
 # The check must fail on a placed database with one geometry pin moved to the east edge, and on
 # one with a scan flop taken off its chain.
 check-floorplan-test: $(FLOW_WORK)/place.done
-	for case in moved_pin broken_chain; do \
+	for case in moved_pin broken_chain grown_die; do \
 	  $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/tests/cases/$$case.tcl RUN_LOG_NAME_STEM=3_7_$$case \
 	    PCU_CHECK_DB=$(FLOW_RESULTS)/3_place.odb PCU_BROKEN_DB=$(FLOW_RESULTS)/3_place_$$case.odb || exit 1; \
 	  if $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_8_check_$$case \

@@ -35,6 +35,7 @@ puts [format "post_cts: mean clock arrival %.1f ps over %d registers" $mean_arri
 set gate_delay 20.0
 set wire_delay 0.4
 set reach [ord::microns_to_dbu 150.0]
+set memory_leaves {}
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin_name net_name
   set inst [$block findInst $inst_name]
@@ -78,6 +79,38 @@ foreach entry $::memory_clock_pins {
   $iterm connect $chosen
   puts [format "post_cts: %s/%s on %s, score %.1f" $inst_name $pin_name [$chosen getName] \
     [expr {$is_gate ? $best : [ord::dbu_to_microns $best]}]]
+  if {!$is_gate && $chosen ni $memory_leaves} {
+    lappend memory_leaves $chosen
+  }
+}
+
+# memory leaves
+# A memory's clock pin (about 25 fF) and the wire out to it slow the edge at the registers of
+# its leaf: in run 08, 11 of them had 65 to 102.5 ps at the typical corner against 60 ps. So
+# those registers move behind a buffer of their own at their centre, and the memory keeps the
+# leaf driver. The registers are clocked a buffer later; the balancing and repair below take it.
+estimate_parasitics -placement
+foreach net $memory_leaves {
+  set loads {}
+  set x 0
+  set y 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend loads [sta::find_pin [$iterm getName]]
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+  }
+  set count [llength $loads]
+  if {$count == 0} {
+    error "post_cts: memory leaf [$net getName] has no registers"
+  }
+  set centre [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $loads \
+    -location $centre -buffer_name memory_leaf_buf -net_name memory_leaf_net
+  puts "post_cts: $count registers of [$net getName] behind a buffer of their own at $centre um"
 }
 
 estimate_parasitics -placement

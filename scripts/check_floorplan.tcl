@@ -8,6 +8,10 @@ set utilization_tolerance 0.01
 # Taps, port buffers and placement repair may add this much before the clock tree.
 set placement_growth 0.08
 set target_aspect 1.25
+# the outline frozen at RTL freeze, in um
+set frozen_width 186.966
+set frozen_height 233.168
+set outline_tolerance 0.001
 set aspect_tolerance 0.01
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set supply_layers {M8 M9}
@@ -30,7 +34,7 @@ set faults {}
 puts "Floorplan check of $::env(PCU_CHECK_DB)"
 
 # flow settings
-foreach {name value} [list CORE_ASPECT_RATIO $target_aspect MAX_ROUTING_LAYER M7] {
+foreach {name value} [list MAX_ROUTING_LAYER M7] {
   if {![info exists ::env($name)] || $::env($name) ne $value} {
     lappend faults "setting $name is [expr {[info exists ::env($name)] ? $::env($name) : "unset"}], the target is $value"
   }
@@ -48,6 +52,10 @@ set width [expr {$die_x1 - $die_x0}]
 set height [expr {$die_y1 - $die_y0}]
 set aspect [expr {$height / $width}]
 puts [format "outline %.3f x %.3f um, aspect %.4f" $width $height $aspect]
+if {abs($width - $frozen_width) > $outline_tolerance || abs($height - $frozen_height) > $outline_tolerance} {
+  lappend faults [format "outline %.3f x %.3f um, the frozen outline is %.3f x %.3f um" \
+    $width $height $frozen_width $frozen_height]
+}
 if {abs($aspect - $target_aspect) > $aspect_tolerance * $target_aspect} {
   lappend faults [format "outline aspect %.4f, the target is %.2f with the long edges west and east" $aspect $target_aspect]
 }

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 source scripts/steps.sh
 
 step flow make --no-print-directory finish
+step eco-applied grep -qx applied build/flow/base/eco.status
 step handoff make --no-print-directory handoff
 
 # own checks on the final layout, each with its bad input
