@@ -110,12 +110,17 @@ figures-clock-tree-test:
 	  $(FIGURES_OPENROAD) $(FIGURES_ROOT)/scripts/figures/clock_tree.tcl,clock_tree_placed,MISS: no clock buffer.*port clk)
 
 # The idle windows are replaced by the load window's own activity, with every clock running.
+# Then the load window is read with the kit's own memory views, whose read data carries no activity.
 figures-idle-power-test: $(FIGURES)/power/windows.txt
 	$(PYTHON) $(FIGURES_ROOT)/tests/cases/idle_clocks_running.py --dumps $(FIGURES)/power \
 	  --out $(FIGURES)/tests/idle_clocks_running
 	$(call figures_must_miss,PLATFORM_DIR=$(FIGURES_PLATFORM) $(FIGURES_IDLE_POWER) \
 	  --dumps $(FIGURES)/tests/idle_clocks_running --build $(FIGURES)/tests/idle_power \
 	  --out $(FIGURES)/tests/idle_power.toml,idle_power_clocks_running,idle_(empty|stalled)_share .* MISS)
+	$(call figures_must_miss,FIGURES_WINDOW=load FIGURES_DB=$(FINAL_ODB) FIGURES_LIBS="$(FIGURES_TYPICAL_LIBS)" \
+	  FIGURES_SDC=$(FIGURES_SDC) FIGURES_SPEF=$(FINAL_SPEF) FIGURES_ACTIVITY=$(FIGURES)/power/load.saif \
+	  FIGURES_SCOPE=pcu_power_top/bench/dut FIGURES_OUT=$(FIGURES)/tests/kit_memory_views.toml \
+	  $(FIGURES_OPENROAD) $(FIGURES_ROOT)/scripts/figures/window_power.tcl,idle_power_kit_memory_views,macro_outputs_missed .* MISS)
 
 # The dumps come from the power run, which writes the windows before it judges them.
 $(FIGURES)/power/windows.txt: $(FINAL_NETLIST)

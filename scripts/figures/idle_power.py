@@ -152,6 +152,13 @@ def main():
         run(["openroad", "-exit", "-no_init", "-threads", "4", str(HERE / "netlist_pins.tcl")],
             build / "pins.log", env=env)
 
+        # OpenSTA carries activity only out of cells with a sequential group, which the kit's
+        # memory views lack, so the power runs read copies that have one.
+        liberty = build / "liberty"
+        run([sys.executable, str(HERE / "memory_liberty.py"), "--out-dir", str(liberty),
+             "--list", str(liberty / "libs.txt")] + args.libs.split(), build / "memory_liberty.log")
+        libs = (liberty / "libs.txt").read_text().strip()
+
         power = {}
         for name, (start, end) in windows.items():
             saif = build / f"{name}.saif"
@@ -160,7 +167,7 @@ def main():
                  "--to-ns", str(end), "--out", str(saif)], build / f"{name}_saif.log")
             print((build / f"{name}_saif.log").read_text().strip())
             record = build / f"power_{name}.toml"
-            env = dict(os.environ, FIGURES_WINDOW=name, FIGURES_DB=args.db, FIGURES_LIBS=args.libs,
+            env = dict(os.environ, FIGURES_WINDOW=name, FIGURES_DB=args.db, FIGURES_LIBS=libs,
                        FIGURES_SDC=args.sdc, FIGURES_SPEF=args.spef, FIGURES_ACTIVITY=str(saif),
                        FIGURES_SCOPE=SCOPE.replace(".", "/"), FIGURES_OUT=str(record))
             elapsed = time.monotonic()
@@ -180,6 +187,7 @@ def main():
             figures[f"{name}_from_ns"] = start
             figures[f"{name}_to_ns"] = end
             figures[f"{name}_activity_coverage"] = values["activity_coverage"]
+            figures[f"{name}_macro_outputs_missed"] = int(values["macro_outputs_missed"])
             figures[f"{name}_total_w"] = values["total_w"]
             figures[f"{name}_macro_w"] = values["macro_w"]
             figures[f"{name}_standard_cell_w"] = values["standard_cell_w"]

@@ -68,11 +68,21 @@ figure_run "Power of the $::env(FIGURES_WINDOW) window" {
   set pins 0
   set annotated 0
   set missed {}
+  set macro_outputs 0
+  set macro_missed {}
   foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin direction] eq "internal"} {
+    set direction [get_property $pin direction]
+    if {$direction eq "internal"} {
       continue
     }
     if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+      if {$direction eq "output" && [llength [get_nets -quiet -of_objects $pin]]} {
+        incr macro_outputs
+        set origin [lindex [get_property $pin activity] 2]
+        if {$origin ni {vcd saif}} {
+          lappend macro_missed "[get_full_name $pin] ($origin)"
+        }
+      }
       continue
     }
     incr pins
@@ -95,6 +105,18 @@ figure_run "Power of the $::env(FIGURES_WINDOW) window" {
     }
   }
   figure activity_coverage [format %.4f $coverage] >= $coverage_limit
+
+  # memory read data
+  # The Liberty copies model the read data as register outputs, so the activity pass starts
+  # again at each macro. Without that, the cone behind the read data keeps no activity at all.
+  if {[llength $macro_masters] && $macro_outputs == 0} {
+    error "no connected macro outputs in $database"
+  }
+  figure macro_output_pins $macro_outputs
+  foreach pin [lrange $macro_missed 0 9] {
+    puts "  macro output not in the dump: $pin"
+  }
+  figure macro_outputs_missed [llength $macro_missed] <= 0
 
   # power by group
   set report [file rootname [figure_env FIGURES_OUT]].rpt
