@@ -4,10 +4,10 @@ Lemgo-PCU design review
 The plan was read against the requirements twice, each time by working concrete cases through it. Every fault
 that could be shown is a row below, with the fix now in the specification and the test or run that covers it.
 Rows R1 to R10 come from the first reading and S1 to S6 from the second. Every bench run named below passed at
-commit 25ce29f, the frozen RTL (``make bench-check``, twelve runs), and again in the sign-off of run 07, where
-gatesim also passed all twelve on the synthesized and the final netlist. R6 was also judged by the four-state
-simulation of run 07's final netlist, and R7 by its idle power. S6 was judged by the global routes of runs 01, 06
-and 07, none of which overflowed. R9 is answered by the cell counts of runs 01 and 07.
+commit 25ce29f, the frozen RTL (``make bench-check``, twelve runs), and again in the sign-offs of runs 07 and 09,
+where gatesim also passed all twelve on the synthesized and the final netlist. R6 was also judged by the four-state
+simulation of the final netlists of runs 07 and 09, and R7 by their idle power. S6 was judged by the global routes
+of runs 01, 06, 07, 08 and 09, none of which overflowed. R9 is answered by the cell counts of runs 01 and 07.
 
 .. list-table::
    :header-rows: 1
@@ -59,17 +59,17 @@ and 07, none of which overflowed. R9 is answered by the cell counts of runs 01 a
      - Every clock gate is forced open while its domain's reset is asserted, and the minimum reset lengths allow
        for it.
      - bench runs ``test=reset_compute``, ``test=reset_fabric``, ``test=reset_both``, passed; signoff's gatesim from
-       random starts and all ones, passed in run 07; ``make four-state-sim`` on run 07's final netlist from an
-       all-X start, every control output known after reset, passed
+       random starts and all ones, passed in runs 07 and 09; ``make four-state-sim`` on the final netlists of runs 07 and 09
+       from an all-X start, every control output known after reset, passed
    * - R7
      - ``rast_ready`` held low fills the store and every stage holds data, so gates that close only when a section
        is empty stay open.
      - serious
      - Dispatch gathers only with a place in the store, so the lanes drain when the store is full. Coarse gates
        close when their section is empty or cannot advance.
-     - bench run ``test=workload`` (stalled idle window), passed; ``make figures`` on run 07's final netlist with its
-       parasitics: 2.4% of full-load standard-cell power when stalled with every queue full, and 3.6% when
-       empty, passed
+     - bench run ``test=workload`` (stalled idle window), passed; ``make figures`` on the final netlist with its
+       parasitics: 4.0% of full-load standard-cell power when stalled with every queue full, and 5.1% when
+       empty, passed in run 09 (2.4% and 3.6% in run 07, before the memories' read-data cones had activity)
    * - R8
      - 8191.998046875 rounds to 2\ :sup:`21` and wraps to -8192 if the band is judged before rounding.
      - minor

@@ -88,5 +88,15 @@ hold repair. Overflow is from a global route, where one was run.
      - 0 (router); signoff's drc passed
      - 15,124 um\ :sup:`2` (signoff), 13,105 placed
      - new power grid (IR 13.9% to 2.61%), port registers, RTL check proved
+   * - 09
+     - 11a0a9a from a clean checkout (``make signoff``)
+     - GDS and full sign-off; the ECO stopped in detailed routing and was not applied
+     - +6.6 ps (signoff, extracted)
+     - 0
+     - -21.5 ps (signoff, FF, shift); -2.3 ps in func
+     - 0
+     - 0 (router); signoff's drc passed
+     - 15,099 um\ :sup:`2` (signoff)
+     - frozen outline, M8 and M9 every 10.8 um (IR 2.61% to 1.05%), memory leaves split, margins before routing
 
 From run 06 on, timing is signoff's or OpenROAD's with propagated clocks, as each row says.

@@ -7,39 +7,40 @@ bounds and scissors the triangle and drops what can produce no pixel. Survivors 
 512-bit records, up to two per cycle, towards the rasterizer. The block has two cull lanes and seven SRAM macros,
 and it is hardened flat on ASAP7 at 1.125 GHz and placed eight times in the GPU.
 
-![Routed layout, run 08](doc/layout.png)
+![Routed layout, run 09](doc/layout.png)
 
-**Status: not signed off.** Run 08 is the first `make signoff` from a clean checkout. It built the RTL to GDS with a
-new power grid, and a whole `signoff run` of its layout passed 22 checks and gave `SIGNOFF FAIL`: slack failed on
-hold misses at SS and TT that the pending list did not yet name, rtl failed only because its pending row had become
-stale (every register is now proved), and ir, clocks and electrical stayed open. `signoff/pending` now names every
-miss of run 08 with its figure; none has a 'tool:' reason. A routed ECO stage repairs setup, hold, slew, clock-pin
-slew and part of the port skew in its own timing, but its first run on run 08 stopped in detailed routing, so
-these misses stand as routing left them.
+**Status: not signed off.** Run 09 is the second `make signoff` from a clean checkout, and the first on the frozen
+outline. Setup and the static IR drop are now met. The whole `signoff run` of its layout with the updated pending
+list gives `SIGNOFF OPEN`: 24 checks pass, and slack, clocks and electrical are open on listed misses only. Those
+misses are small: hold by 2.3 ps in `func` and by 21.5 ps in `shift` at FF, data slew on 10 pins (325 ps against
+320 ps), one pin 0.45 fF over its capacitance limit, port-register skew (55 ps against 44 ps) and one clock pin at
+93 ps against 60 ps. `signoff/pending` names each with its figure; none has a 'tool:' reason. The routed ECO stage
+repairs all of them in its own timing, but its detailed routing has not yet run to the end, so they stand as
+routing left them.
 
 ## Targets and measured results
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| compute clock at SS, 0.63 V, 100 C | 888.8 ps, setup uncertainty 27 ps | setup slack -24.9 ps on 34 of 26,279 endpoints, routed and extracted (listed miss) | run 08, signoff |
-| hold at SS, TT and FF | 8 ps uncertainty | -27.0 ps at SS, -25.1 ps at FF, on the first scan inputs behind `scan_in[6]` (listed miss); every other hold, recovery and removal item met | run 08, signoff |
-| fabric clock | 2.5 ns, asynchronous | met at every corner | run 08, signoff |
-| scan shift | 200 MHz on both clocks | met in mode `shift` but for the same hold endpoints; every chain shifts in simulation | run 08, signoff and `make scan-sim` |
-| port registers near the mean clock arrival | 5% of the period (44 ps) | 59 ps at SS on 90 of 1,256 port registers (listed miss) | run 08, signoff |
+| compute clock at SS, 0.63 V, 100 C | 888.8 ps, setup uncertainty 27 ps | setup slack +6.6 ps, routed and extracted | run 09, signoff |
+| hold at SS, TT and FF | 8 ps uncertainty | met at SS and TT; -2.3 ps at FF on 11 of 26,243 endpoints (listed miss) | run 09, signoff |
+| fabric clock | 2.5 ns, asynchronous | met at every corner | run 09, signoff |
+| scan shift | 200 MHz on both clocks | setup met; hold -21.5 ps at FF and -10.4 ps at TT on `hresetn` into one register (listed miss); every chain shifts in simulation | run 09, signoff and `make scan-sim` |
+| port registers near the mean clock arrival | 5% of the period (44 ps) | 55.4 ps at FF, 48.1 ps at SS, on 12 to 18 of 1,260 port registers (listed miss) | run 09, signoff |
 | sustained throughput | at least 1.0 primitive per lane per cycle | 1.0 (`bench_cull_rate`) | bench `test=workload` |
 | latency, descriptor to record | at most 13 cycles | 13 (`bench_latency_cycles`) | bench `test=latency` |
 | backlog drain | two records per cycle | 2.0 (`bench_drain_rate`) | bench `test=backpressure` |
-| outline | 1.25:1, long edges west and east, 46% at the start | frozen at 186.966 x 233.168 um (43,594 um2); run 08's die is 44,041 um2 (listed miss), 51.6% routed | run 07, run 08 |
-| routing layers | M1 to M7 signals, M8 and M9 supply | as set; signoff's routing and drc checks passed | run 08, signoff |
-| static IR drop | at most 2% per rail, 2 mW per macro | 2.61% on both rails, at a register file (listed miss; 13.9% in run 07) | run 08, signoff |
-| SLVT share | at most 35% of cells | 0% (LVT only) | run 08, `make figures` |
-| idle standard-cell power | at most 15% of full load | not judged in run 08: the script's activity coverage was 98.91% against its own 99% (listed miss); run 07: 3.6% empty, 2.4% stalled | run 07 and run 08, `make figures` |
-| flops behind clock gates | at least 90% | 94.5% | run 08, `make figures` |
-| planned size | 100,000 cells at most | 92,077 cells after synthesis with buffers and ties (signoff's `synth_cells`) | run 08 |
+| outline | 1.25:1, long edges west and east, 46% at the start | 186.966 x 233.168 um (43,594 um2), the frozen outline; 52.2% routed | run 09, signoff and `make figures` |
+| routing layers | M1 to M7 signals, M8 and M9 supply | as set; signoff's routing and drc checks passed | run 09, signoff |
+| static IR drop | at most 2% per rail, 2 mW per macro | 1.05% | run 09, signoff |
+| SLVT share | at most 35% of cells | 0% (LVT only) | run 09, `make figures` |
+| idle standard-cell power | at most 15% of full load | 5.1% empty, 4.0% stalled | run 09, `make figures` |
+| flops behind clock gates | at least 90% | 94.5% | run 09, `make figures` |
+| planned size | 100,000 cells at most | 92,077 cells after synthesis with buffers and ties (signoff's `synth_cells`); 116,720 placed at sign-off | run 09 |
 
 Timing, power and IR figures that involve the memories rest on their typical-only models and on 2 mW per macro,
-so they are estimates. Bench figures come from `make bench-check` and the sign-off of run 08; layout and timing
-figures from the sign-off of run 08, recorded in `runs/signoff.csv`; the project's own figures from the scripts
+so they are estimates. Bench figures come from `make bench-check` and the sign-off of run 09; layout and timing
+figures from the sign-off of run 09, recorded in `runs/signoff.csv`; the project's own figures from the scripts
 named. The records in `runs/` give the tool lines behind each figure.
 
 ## RTL freeze
@@ -47,16 +48,15 @@ named. The records in `runs/` give the tool lines behind each figure.
 The RTL is frozen at commit 25ce29f. Run 07 measured 10,728.6 um2 of standard cells after synthesis, 12,496.8 um2
 with the scan flops at the floorplan, and 6,973.5 um2 of macros. At 46% utilization with the macros counted, and a
 1.25:1 rectangle with the long edges west and east, the core is 42,658 um2 and the die 186.966 um wide by
-233.168 um high, 43,594 um2. Every RTL change from here on gives its reason from a report, a review or a failing
-test.
+233.168 um high, 43,594 um2. Since run 09 the floorplan takes exactly that outline. Every RTL change from here on
+gives its reason from a report, a review or a failing test.
 
 | commit | change | reason |
 |---|---|---|
 | 042e4f6 | the 16 scissor shadows of `pcu_config_sync` become one vector per generate block | signoff's RTL check of run 07 could not pair 87 registers with the netlist, which named the unpacked array's flops after the 56-bit table entries; run 08's RTL check proves every register |
 
-The change costs 448 flops their clock gate (the shadows now hold through an enable multiplexer), and run 08's
-floorplan, which still sizes the core from the netlist, came out 1% larger than the frozen outline. The outline is
-to be fixed in the floorplan settings before the next run.
+The change costs 448 flops their clock gate (the shadows now hold through an enable multiplexer), and the netlist
+grew by 1%, so run 09's floorplan starts at 46.0% of the frozen core.
 
 ## Building and testing
 
@@ -66,7 +66,7 @@ The test command is
 
 It runs the reference model's unit tests, `signoff run signoff/pcu.toml --only lock,design,bench,coverage,mutants`
 (the bench's twelve runs, line and branch coverage over all of them, and the mutants), the flow through scan
-stitching and placement with timing repair, the floorplan and scan-chain check with its two bad-input cases, and
+stitching and placement with timing repair, the floorplan and scan-chain check with its three bad-input cases (a moved pin, a broken chain, a grown die), and
 `signoff run --early` on the placed database. It ends with a line `checks: N passed, N failed`.
 
 The whole sign-off is
@@ -76,8 +76,9 @@ The whole sign-off is
 which builds everything from a clean checkout to GDS (synthesis, scan, floorplan, placement, clock tree, routing,
 the routed ECO, filler cells, GDS), writes the hand-off views, runs the project's own scripts on the final layout,
 each with its bad-input case, and then `signoff run signoff/pcu.toml`, every check in both modes `func` and `shift`
-at SS, TT and FF. Run 08, from a clean checkout of d55b5bf, which had no ECO stage yet, took 2 h 57 min on 8
-threads up to the sign-off step, most of it in detailed routing, and the sign-off itself takes about 19 minutes.
+at SS, TT and FF. Run 09, from a clean checkout of 11a0a9a, took 3 h 29 min on 8 threads up to the finished
+layout, most of it in detailed routing and in the ECO, which was stopped; the sign-off itself takes about
+20 minutes. When the ECO stops, the router's layout goes on unchanged and the step `eco-applied` fails.
 It is not part of CI. A stage's content stamps hold its input files' paths, so a checkout in another folder
 builds every stage afresh.
 
@@ -114,25 +115,22 @@ installs the Debian packages it uses and stops if a tool is missing.
 
 ## Open items
 
-* The misses of run 08 in `signoff/pending`: setup (-24.9 ps) and hold (-27.0 ps) slack, data slew on 76 pins,
-  clock-pin slew (102.5 ps at TT against 60 ps on 11 pins), port-register skew (59 ps against 44 ps), and the
-  static IR drop (2.61% against 2%, at a register file, where the grid study on run 07's layout gave 1.19%).
-* The routed ECO stage has not yet routed to the end. Its runs on run 08 repaired every timing and slew miss
-  above in their own timing, with setup at -2.0 ps, and then stopped in the third pass of detailed routing on
-  `DRT-1231`, on scan pins of untouched nets. The first run's retry did not recognise the message. The second
-  run's retry rerouted those nets and stopped again on another scan pin, and its last attempt was stopped by hand
-  for time. A retry by pin repeats the whole detailed route and does not converge; see the run 08 record.
-* The project's clock-tree script misses its own bounds: 547.6 ps of insertion at SS (bound 355.5 ps) and
-  123.2 ps of skew (bound 88.9 ps). The port-register moves add to the skew.
-* The idle power script gave no idle figures on run 08: 4,106 pins behind the register files' read data keep no
-  activity after `read_saif`, and its coverage of 98.91% is under its own 99%. Its bad-input case failed on the
-  same coverage first. Run 07's idle figures (3.6% and 2.4%) are the last ones.
-* The floorplan still sizes the core from the netlist, so run 08's die (44,041 um2) is not the frozen outline
-  (43,594 um2).
+* The misses of run 09 in `signoff/pending`: hold at FF (-2.3 ps in `func`, -21.5 ps in `shift` on `hresetn`),
+  data slew on 10 pins at FF (325 ps against 320 ps), one output at 23.49 fF against 23.04 fF, port-register skew
+  (55.4 ps against 44.4 ps) and one clock pin at 93.2 ps against 60 ps.
+* The routed ECO stage has not yet routed to the end. On run 09 it repaired every miss above in its own timing
+  (setup +4.2 ps, hold +5.0 ps, no slew or clock-pin miss) and then stopped in the third pass of detailed routing
+  on `DRT-1231`, on a scan-enable pin of an untouched net, as both runs on run 08 did. Run 09's retry was stopped
+  for time. The router seems to give access points only to the pins of the nets that it reroutes, so a ripped-up
+  neighbour outside that set stops it; see the run 08 and run 09 records.
+* The project's clock-tree script misses its own bounds: 577.7 ps of insertion at SS (bound 355.5 ps) and
+  131.2 ps of skew at SS, 90.0 ps at FF (bound 88.9 ps).
+* The clock-tree stage of run 09 inserted 19,763 hold buffers in the flow's own mode (1,052 in run 08), so the
+  layout has 116,720 cells. The cause is not yet understood.
 * The hand-off views are written with the clock ports driven ideally; the top level has not read them yet.
 * Mutant 95, a lost reset on lane 0's stage-8 valid bit, survives. The reset synchronizer holds the internal reset
   for at least two edges (and the interface asks for 16 ns, at least 18 edges), and two edges flush that bit, so
-  no input sequence that the specification allows can show it. Mutant 22 is now caught by the directed runs.
+  no input sequence that the specification allows can show it.
 * The four-state simulation covers idle operation after both resets only, and the scan simulation covers shift
   only (no capture, no macros).
 * The design is about 80% above the architecture's cell estimate; the lanes' products take most of it.
