@@ -14,8 +14,8 @@ netlist has grown 1% since the freeze, so the floorplan starts at 46.0% and plac
 
 **Supply mesh.** Sign-off solves M8 and M9 at the kit's 0.401 ohm a square, while the flow's own report reads them
 at the extraction rules' figures, which is why run 08's study predicted 1.16% where sign-off read 2.61%. We took
-sign-off's own drop script from run 08's log folder, ran it on run 08's final database in a scratch session and
-changed one thing at a time:
+the drop script that sign-off had written into run 08's log folder, ran it on run 08's final database in a scratch
+session and changed one thing at a time. It served this diagnosis only and is not part of the repository.
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +24,8 @@ changed one thing at a time:
      - worst VDD drop
    * - none (agrees with sign-off)
      - 2.61%
+   * - M8 and M9 at the extraction rules' figures, as in the flow's report
+     - 1.17%
    * - M5, M6 and V4, V5 nearly ideal
      - 2.10%
    * - M7, V6 and V7 nearly ideal
