@@ -98,5 +98,11 @@ min = 1.0
 
 # descriptor accepted to survivor record written, no backpressure
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"
 max = 13
+
+# outline fixed at RTL freeze: 46% starting utilization, 1.25:1, long edges west and east
+# (186.966 x 233.168 um)
+[[goal]]
+figure = "die_area_um2"
+max = 43600
