@@ -1,6 +1,6 @@
 # Lemgo-PCU timing constraints in ps and fF, for the modes func, shift and flow
 
-# The flow times the functional clocks with scan_en left free, so that shift paths get hold
+# The flow times the functional clocks with scan_en and scan_mode left free, so that shift paths get hold
 # repair too. Sign-off names func or shift in SIGNOFF_MODE.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -39,10 +39,6 @@ if {$mode eq "func"} {
   # Shift mode holds every chain shifting and the reset synchronizers bypassed.
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports scan_mode]
-} else {
-  # The flow keeps the reset synchronizers in use. Otherwise the bypass would time rst_n into
-  # every register at the compute period, which no mode asks for.
-  set_case_analysis 0 [get_ports scan_mode]
 }
 
 # port groups
@@ -147,8 +143,11 @@ if {$shift} {
 
   # rst_n is asserted asynchronously and released through the reset synchronizers, so we
   # bound its paths to one compute period beyond its external delay and drop their hold checks.
-  set_max_delay [expr {1.4 * $compute_period}] -ignore_clock_latency -from [get_ports rst_n]
-  set_false_path -hold -from [get_ports rst_n]
+  set reset_synchronizers [get_cells {u_compute_reset.*_q* u_fabric_sees_compute_reset.*_q* u_compute_sees_fabric_reset.*_q*}]
+  if {$mode eq "func"} {
+    set_max_delay [expr {1.4 * $compute_period}] -ignore_clock_latency -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+  }
 
   # hresetn also reaches the compute domain's reset synchronizer, a crossing. Its external
   # delay counts against the crossing bound, so that path gets one compute period beyond it.
@@ -156,6 +155,18 @@ if {$shift} {
     -from [get_ports hresetn] -to [get_clocks clk]
 
   if {$mode eq "flow"} {
+    # The flow leaves scan_mode free as well, so that the reset bypass paths of shift get their
+    # hold repair. Like shift, it times both resets against both clocks and drops hold only at the
+    # synchronizers' own flops. rst_n keeps func's bound into its synchronizers, and its bypass
+    # paths, which only shift uses, get shift's five compute periods for setup.
+    set_input_delay {*}$fabric -min 0 -add_delay [get_ports rst_n]
+    set_input_delay {*}$compute -min 0 -add_delay [get_ports hresetn]
+    set_max_delay [expr {1.4 * $compute_period}] -ignore_clock_latency -from [get_ports rst_n] \
+      -to $reset_synchronizers
+    set_multicycle_path -setup 5 -from [get_ports rst_n]
+    set_multicycle_path -hold 4 -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports {rst_n hresetn}] -to $reset_synchronizers
+
     # The scan inputs switch only in shift, whose period is over five compute periods, so the flow
     # gives their paths five cycles for setup and keeps hold at the launch edge. Their hold paths
     # are the ones that shift needs repaired.
