@@ -1,7 +1,8 @@
-# Clock tree preparation: coarse gates at the root, memory clock pins off the tree
+# Clock tree preparation: the compute clock's own distribution down to the leaf gates
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set core [$block getCoreArea]
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -12,12 +13,46 @@ proc net_driver {net} {
   return ""
 }
 
+proc is_register {inst} {
+  regexp {^(SDF|DFF)} [[$inst getMaster] getName]
+}
+
+proc place_cell {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc add_cell {master name input x y} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block "${name}_clock"]
+  $output setSigType CLOCK
+  [$cell findITerm A] connect $input
+  [$cell findITerm Y] connect $output
+  place_cell $cell $x $y
+  return $output
+}
+
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 # root buffers at the clock pins
-# The port is driven by a small cell, so a buffer sits at each clock pin. On clk it drives the
-# three coarse gates over short wires and a second buffer that feeds the rest of the tree, so
-# that the gates take the clock near the root instead of being balanced against the leaf gates.
-set core [$block getCoreArea]
-set buffer_master [$db findMaster BUFx16f_ASAP7_75t_L]
+# The ports are specified with a small driver, so a buffer sits at each clock pin.
 proc pin_site {port} {
   set core [[ord::get_db_block] getCoreArea]
   set box [[lindex [$port getBPins] 0] getBBox]
@@ -27,191 +62,380 @@ proc pin_site {port} {
   list $x $y
 }
 
-proc add_buffer {block master name input x y} {
-  set buffer [odb::dbInst_create $block $master ${name}_buffer]
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $output
-}
-
-set coarse_gates {u_vertex_clock_gate.u_icg u_cull_clock_gate.u_icg u_output_clock_gate.u_icg}
 foreach port_name {clk hclk} {
   set port [$block findBTerm $port_name]
   set port_net [$port getNet]
   set loads [$port_net getITerms]
   lassign [pin_site $port] x y
-  set root [add_buffer $block $buffer_master ${port_name}_root $port_net $x $y]
-  set rest $root
-  if {$port_name eq "clk"} {
-    set rest [add_buffer $block $buffer_master ${port_name}_tree $root [expr {$x + [ord::microns_to_dbu 2.0]}] $y]
-  }
-  foreach iterm $loads {
-    set target [expr {[[$iterm getInst] getName] in $coarse_gates ? $root : $rest}]
-    $iterm disconnect
-    $iterm connect $target
-  }
+  set root($port_name) [add_cell BUFx16f_ASAP7_75t_L ${port_name}_root $port_net $x $y]
+  move_loads $loads $root($port_name)
   puts "clock_tree: $port_name root buffer at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) drives [llength $loads] loads"
 }
 
-# coarse gates beside the clock root
-# The three coarse gates sit a few rows inside the core beside the clk root buffer. Each gate's
-# enable flop goes next to it, with its own copy of the inverters between flop and gate, so that
-# the enable reaches the gate over a short wire.
-set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
-set root_x [expr {([[$clock_pin getBBox] xMin] + [[$clock_pin getBBox] xMax]) / 2}]
-set root_y [expr {[$core yMin] + [ord::microns_to_dbu 3.24]}]
-set gate_step [ord::microns_to_dbu 6.0]
-
-set offset -1
+# sections of the compute clock
+# Every clk load hangs below the root or below one of the three coarse gates. A load's section
+# is the gate above it, or free.
+set coarse_gates {u_vertex_clock_gate.u_icg u_cull_clock_gate.u_icg u_output_clock_gate.u_icg}
+set section_nets [dict create free $root(clk)]
 foreach gate_name $coarse_gates {
   set gate [$block findInst $gate_name]
   if {$gate eq "NULL"} {
     error "clock_tree: no coarse gate $gate_name"
   }
-  set x [expr {$root_x + $offset * $gate_step}]
-  $gate setLocation $x $root_y
-  $gate setPlacementStatus PLACED
-
-  # enable path back to its flop
-  set path {}
-  set net [[$gate findITerm ENA] getNet]
-  while 1 {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      error "clock_tree: enable of $gate_name has no driver"
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(SDF|DFF)} $master]} {
-      break
-    }
-    if {![regexp {^(BUF|INV)} $master]} {
-      error "clock_tree: enable of $gate_name comes from $master [$inst getName], not a flop"
-    }
-    set path [linsert $path 0 $inst]
-    set net [[$inst findITerm A] getNet]
-  }
-  set flop $inst
-  $flop setLocation [expr {$x + [ord::microns_to_dbu 1.5]}] $root_y
-  $flop setPlacementStatus PLACED
-
-  # own copy of the path
-  set source $net
-  set step 0
-  foreach cell $path {
-    set copy [odb::dbInst_create $block [$cell getMaster] "${gate_name}_enable_cell_$step"]
-    set output [odb::dbNet_create $block "${gate_name}_enable_$step"]
-    [$copy findITerm A] connect $source
-    [$copy findITerm Y] connect $output
-    $copy setLocation [expr {$x + [ord::microns_to_dbu 0.5]}] $root_y
-    $copy setPlacementStatus PLACED
-    set source $output
-    incr step
-  }
-  set enable [$gate findITerm ENA]
-  $enable disconnect
-  $enable connect $source
-  puts "clock_tree: $gate_name enabled from [$flop getName] through [llength $path] cells"
-  incr offset
+  dict set section_nets $gate_name [[$gate findITerm GCLK] getNet]
 }
 
 # leaf gates
-# Synthesis gives the leaf gates the smallest clock gate, which drives the root buffer of its
-# subtree with a slow edge. They are taken two sizes up.
+# In run 09 a leaf gate's registers spread over up to 60 x 130 um, and the builder put a tree four
+# levels deep below it. Each leaf gate is now copied once for every group of at most 16 of its
+# registers in a 12 um square, and each copy sits at the centre of its group and drives it without
+# a tree. Squares with fewer than four registers join the nearest group with room. Synthesis gives
+# the leaf gates the smallest clock gate, so they are taken to ICGx3, and to ICGx5 above eight
+# registers.
+proc square_groups {iterms square limit floor} {
+  set squares [dict create]
+  foreach iterm $iterms {
+    lassign [centre_of [list $iterm]] x y
+    dict lappend squares [expr {$x / $square}],[expr {$y / $square}] $iterm
+  }
+  set groups {}
+  dict for {key members} $squares {
+    set members [lsort -command {apply {{a b} {
+      expr {[lindex [centre_of [list $a]] 0] - [lindex [centre_of [list $b]] 0]}
+    }}} $members]
+    set pieces [expr {([llength $members] + $limit - 1) / $limit}]
+    set size [expr {([llength $members] + $pieces - 1) / $pieces}]
+    for {set start 0} {$start < [llength $members]} {incr start $size} {
+      lappend groups [lrange $members $start [expr {$start + $size - 1}]]
+    }
+  }
+  set large {}
+  set small {}
+  foreach group $groups {
+    if {[llength $group] >= $floor} {
+      lappend large $group
+    } else {
+      lappend small $group
+    }
+  }
+  if {[llength $large] == 0} {
+    if {[llength $iterms] <= $limit} {
+      return [list $iterms]
+    }
+    # sparse registers are grouped over larger squares
+    return [square_groups $iterms [expr {2 * $square}] $limit $floor]
+  }
+  foreach group $small {
+    lassign [centre_of $group] x y
+    set nearest ""
+    set best ""
+    set index 0
+    foreach other $large {
+      lassign [centre_of $other] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {[llength $other] + [llength $group] <= $limit && ($best eq "" || $distance < $best)} {
+        set best $distance
+        set nearest $index
+      }
+      incr index
+    }
+    if {$nearest eq ""} {
+      lappend large $group
+    } else {
+      lset large $nearest [concat [lindex $large $nearest] $group]
+    }
+  }
+  return $large
+}
+
+set square [ord::microns_to_dbu 12.0]
+set direct_gates {}
 set larger_gate [$db findMaster ICGx3_ASAP7_75t_L]
-set resized 0
+set strong_gate [$db findMaster ICGx5_ASAP7_75t_L]
+set leaf_gates {}
+set clone_count 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
-    $inst swapMaster $larger_gate
-    incr resized
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
+  $inst swapMaster $larger_gate
+  set output [[$inst findITerm GCLK] getNet]
+  set loads {}
+  set macros 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[is_register [$iterm getInst]]} {
+      lappend loads $iterm
+    } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+      incr macros
+    }
+  }
+  lappend leaf_gates $inst
+  if {$macros || [llength $loads] == 0} continue
+
+  # A gate nested below this one stays on the original.
+  set groups [square_groups $loads $square 16 4]
+  place_cell $inst {*}[centre_of [lindex $groups 0]]
+  lappend direct_gates $inst
+  set copy 1
+  if {[llength [lindex $groups 0]] > 8} {
+    $inst swapMaster $strong_gate
+  }
+  foreach group [lrange $groups 1 end] {
+    set clone [odb::dbInst_create $block [expr {[llength $group] > 8 ? $strong_gate : $larger_gate}] "[$inst getName]_clone_$copy"]
+    set clone_output [odb::dbNet_create $block "[$inst getName]_clone_clock_$copy"]
+    $clone_output setSigType CLOCK
+    foreach pin {ENA SE CLK} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $clone_output
+    move_loads $group $clone_output
+    place_cell $clone {*}[centre_of $group]
+    lappend leaf_gates $clone
+    lappend direct_gates $clone
+    incr copy
+    incr clone_count
   }
 }
-puts "clock_tree: $resized leaf gates resized to ICGx3"
+puts "clock_tree: [llength $leaf_gates] leaf gates on ICGx3, $clone_count of them copies"
 
 # memory gates
 # Each record bank gate clocks two macros, one in the north pair and one in the south pair, about
-# 100 um apart. The gate is copied so that every macro has a gate of its own beside its clock pin,
-# and the macro pin stays on that gate over a short wire. The gates' clock pins are taken off the
-# tree here and joined after it is built to the point of the free tree whose arrival suits the
-# memory ('post_cts.tcl').
-proc macro_loads {gate} {
-  set output [[$gate findITerm GCLK] getNet]
-  if {$output eq "NULL"} {
-    return {}
-  }
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      return {}
-    }
-    lappend loads $iterm
-  }
-  return $loads
-}
-
+# 100 um apart. The gate is copied so that every macro has a gate of its own beside its clock pin.
 proc beside_pin {iterm} {
   set box [$iterm getBBox]
   list [expr {[$box xMin] - [ord::microns_to_dbu 2.0]}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set ::memory_clock_pins {}
 set memory_gates {}
-set memory_gate_names {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [llength [macro_loads $inst]]} {
-    lappend memory_gates $inst
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set loads {}
+  set macros_only 1
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend loads $iterm
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set macros_only 0
+    }
   }
-}
-foreach gate $memory_gates {
-  set loads [macro_loads $gate]
-  set gate_name [$gate getName]
+  if {[llength $loads] == 0 || !$macros_only} continue
+  # A record macro's clock pin is about 25 fF, which the synthesized ICGx2 drove in 95 ps at SS.
+  $inst swapMaster $strong_gate
+  set gate_name [$inst getName]
   set copy 0
   foreach iterm [lrange $loads 1 end] {
-    set clone [odb::dbInst_create $block [$gate getMaster] "${gate_name}_copy_$copy"]
-    set output [odb::dbNet_create $block "${gate_name}_gated_clock_$copy"]
-    $output setSigType CLOCK
-    foreach pin {ENA SE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    set clone [odb::dbInst_create $block [$inst getMaster] "${gate_name}_copy_$copy"]
+    set clone_output [odb::dbNet_create $block "${gate_name}_gated_clock_$copy"]
+    $clone_output setSigType CLOCK
+    foreach pin {ENA SE CLK} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
-    [$clone findITerm GCLK] connect $output
-    $iterm disconnect
-    $iterm connect $output
-    $clone setLocation {*}[beside_pin $iterm]
-    $clone setPlacementStatus PLACED
-    lappend ::memory_clock_pins [list [$clone getName] CLK [[[$gate findITerm CLK] getNet] getName]]
-    lappend memory_gate_names [$clone getName]
+    [$clone findITerm GCLK] connect $clone_output
+    move_loads [list $iterm] $clone_output
+    place_cell $clone {*}[beside_pin $iterm]
+    lappend memory_gates $clone
     incr copy
   }
-  $gate setLocation {*}[beside_pin [lindex $loads 0]]
-  set clock [$gate findITerm CLK]
-  lappend ::memory_clock_pins [list $gate_name CLK [[$clock getNet] getName]]
-  $clock disconnect
-  lappend memory_gate_names $gate_name
+  place_cell $inst {*}[beside_pin [lindex $loads 0]]
+  lappend memory_gates $inst
   puts "clock_tree: memory gate $gate_name beside [[[lindex $loads 0] getInst] getName], $copy copies"
 }
 
-# memory clock pins on the free and section clocks
-# The tree builder balances macros on a tree of their own, which clocked them well ahead of the
-# registers. Their clock pins are disconnected here and hung on the leaf nets of the register
-# tree after it is built.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    set driver [net_driver $net]
-    if {$driver ne "" && [[$driver getInst] getName] in $memory_gate_names} continue
-    lappend ::memory_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+# leaf units
+# Below the regional gates every clk register sits exactly one cell down: a leaf gate, or for the
+# registers without one a BUFx12 for each group of them. A memory clock pin gets two BUFx12 beside
+# it, and a record bank gate one, so that each memory is clocked about as late as the registers.
+set ::units [dict create]
+proc add_unit {section iterm kind} {
+  dict lappend ::units $section [list $iterm $kind]
+}
+dict for {section net} $section_nets {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[is_register $inst]} {
+      lappend registers $iterm
+    } elseif {[$inst getName] in $coarse_gates} {
+      continue
+    } elseif {[string match ICG* [$master getName]]} {
+      add_unit $section $iterm [expr {$inst in $memory_gates ? "bank" : "gate"}]
+    } elseif {[$master isBlock]} {
+      add_unit $section $iterm memory
+    } else {
+      error "clock_tree: [$inst getName] ([$master getName]) on the $section clock is no register, gate or memory"
+    }
+  }
+  foreach iterm $registers {
     $iterm disconnect
   }
+  set index 0
+  foreach group [square_groups $registers $square 16 4] {
+    set name "clk_[string map {. _ {\[} _ {\]} _} $section]_group_$index"
+    lassign [centre_of $group] x y
+    set group_net [odb::dbNet_create $block ${name}_clock]
+    $group_net setSigType CLOCK
+    foreach iterm $group {
+      $iterm connect $group_net
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] $name]
+    [$buffer findITerm Y] connect $group_net
+    place_cell $buffer $x $y
+    add_unit $section [$buffer findITerm A] group
+    incr index
+  }
 }
-puts "clock_tree: [llength $::memory_clock_pins] memory and memory gate clock pins taken off the tree"
+
+# distribution
+# The compute clock runs from its pin on the south edge to the centre of the core on two BUFx24,
+# then over an H-tree of BUFx24 to 16 taps, one at the centre of each quarter of each quadrant. In
+# each region, copies of the coarse gates, and pairs of BUFx12 for the free clock, drive at most
+# eight leaf units each. Every register is so the same number of cells from the pin, and the
+# builder builds nothing on clk.
+set core_x [$core xMin]
+set core_y [$core yMin]
+set width [expr {[$core xMax] - $core_x}]
+set height [expr {[$core yMax] - $core_y}]
+set centre_x [expr {$core_x + $width / 2}]
+set centre_y [expr {$core_y + $height / 2}]
+lassign [pin_site [$block findBTerm clk]] pin_x pin_y
+set trunk [add_cell BUFx24_ASAP7_75t_L clk_trunk $root(clk) [expr {($pin_x + $centre_x) / 2}] [expr {($pin_y + $centre_y) / 2}]]
+set hub [add_cell BUFx24_ASAP7_75t_L clk_hub $trunk $centre_x $centre_y]
+
+# Each level of the H-tree splits in two, across x and then across y, so that every buffer drives
+# two others over equal and short wires.
+set level [list [list $hub $centre_x $centre_y]]
+set step_x [expr {$width / 2}]
+set step_y [expr {$height / 2}]
+for {set depth 0} {$depth < 4} {incr depth} {
+  set next {}
+  foreach node $level {
+    lassign $node net x y
+    foreach side {-1 1} {
+      if {$depth % 2 == 0} {
+        set child_x [expr {$x + $side * $step_x / 2}]
+        set child_y $y
+      } else {
+        set child_x $x
+        set child_y [expr {$y + $side * $step_y / 2}]
+      }
+      set child [add_cell BUFx24_ASAP7_75t_L clk_h${depth}_[llength $next] $net $child_x $child_y]
+      lappend next [list $child $child_x $child_y]
+    }
+  }
+  if {$depth % 2 == 0} {
+    set step_x [expr {$step_x / 2}]
+  } else {
+    set step_y [expr {$step_y / 2}]
+  }
+  set level $next
+}
+
+# taps by region, numbered west to east and south to north
+set taps [lrepeat 16 ""]
+foreach node $level {
+  lassign $node net x y
+  set column [expr {4 * ($x - $core_x) / $width}]
+  set row [expr {4 * ($y - $core_y) / $height}]
+  lset taps [expr {4 * $row + $column}] $net
+}
+
+# regional gates
+proc tap_of {iterm} {
+  upvar core_x core_x core_y core_y width width height height
+  lassign [centre_of [list $iterm]] x y
+  set column [expr {min(3, max(0, 4 * ($x - $core_x) / $width))}]
+  set row [expr {min(3, max(0, 4 * ($y - $core_y) / $height))}]
+  expr {4 * $row + $column}
+}
+
+set regional_gates 0
+set leaf_units 0
+set leaf_nets {}
+dict for {section members} $::units {
+  set by_tap [dict create]
+  foreach unit $members {
+    dict lappend by_tap [tap_of [lindex $unit 0]] $unit
+  }
+  set groups {}
+  dict for {tap region} $by_tap {
+    set pins [lmap unit $region {lindex $unit 0}]
+    foreach pin_group [square_groups $pins [ord::microns_to_dbu 25.0] 8 1] {
+      lappend groups [list $tap [lmap pin $pin_group {lindex $region [lsearch -exact $pins $pin]}]]
+    }
+  }
+  set index 0
+  foreach entry $groups {
+    lassign $entry tap region
+    set pins [lmap unit $region {lindex $unit 0}]
+    lassign [centre_of $pins] x y
+    set name "clk_[string map {. _ {\[} _ {\]} _} $section]_region_$index"
+    incr index
+    if {$section eq "free"} {
+      # two BUFx12 stand in for the coarse gate's copy
+      set first [add_cell BUFx12_ASAP7_75t_L ${name}_first [lindex $taps $tap] $x $y]
+      set region_net [add_cell BUFx12_ASAP7_75t_L $name $first $x $y]
+    } else {
+      set original [$block findInst $section]
+      set gate [odb::dbInst_create $block [$db findMaster ICGx5_ASAP7_75t_L] $name]
+      set region_net [odb::dbNet_create $block ${name}_clock]
+      $region_net setSigType CLOCK
+      foreach pin {ENA SE} {
+        [$gate findITerm $pin] connect [[$original findITerm $pin] getNet]
+      }
+      [$gate findITerm CLK] connect [lindex $taps $tap]
+      [$gate findITerm GCLK] connect $region_net
+      place_cell $gate $x $y
+    }
+    incr regional_gates
+    foreach unit $region {
+      lassign $unit iterm kind
+      set unit_name "clk_[string map {. _ {\[} _ {\]} _ / _} [$iterm getName]]"
+      if {$kind eq "memory"} {
+        lassign [beside_pin $iterm] pin_x pin_y
+        set first [add_cell BUFx12_ASAP7_75t_L ${unit_name}_0 $region_net $pin_x $pin_y]
+        set second [add_cell BUFx12_ASAP7_75t_L ${unit_name}_1 $first $pin_x $pin_y]
+        move_loads [list $iterm] $second
+      } elseif {$kind eq "bank"} {
+        lassign [centre_of [list $iterm]] pin_x pin_y
+        move_loads [list $iterm] [add_cell BUFx12_ASAP7_75t_L $unit_name $region_net $pin_x $pin_y]
+      } else {
+        move_loads [list $iterm] $region_net
+        if {$kind eq "gate" && [$iterm getInst] ni $direct_gates} {
+          lappend leaf_nets [[[$iterm getInst] findITerm GCLK] getNet]
+        }
+        incr leaf_units
+      }
+    }
+  }
+}
+foreach gate_name $coarse_gates {
+  set gate [$block findInst $gate_name]
+  set output [[$gate findITerm GCLK] getNet]
+  if {[llength [$output getITerms]] > 1} {
+    error "clock_tree: $gate_name still has loads"
+  }
+  odb::dbInst_destroy $gate
+  odb::dbNet_destroy $output
+}
+puts "clock_tree: [llength $taps] taps, $regional_gates regional gates and buffers, $leaf_units leaf units"
+
+# nets for the builder
+# The builder builds the fabric clock's tree, and on clk only below a gate that drives more than
+# registers.
+set fabric_nets [list $root(hclk)]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq $root(hclk)} {
+    lappend fabric_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+set builder_nets [lsort -unique [lmap net [concat $leaf_nets $fabric_nets] {$net getName}]]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $builder_nets]]
+puts "clock_tree: the builder builds [llength $builder_nets] nets"
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -61,15 +61,22 @@ export SKIP_REPORT_METRICS = 1
 # Run 08's routed layout had 76 pins over the 320 ps slew limit at SS, up to 383 ps, where
 # repair before routing had left none, so repair_design, from placement on, aims 20% under the limit.
 export SLEW_MARGIN = 20
+# Run 09's routed layout had one output 0.45 fF over its capacitance limit, so repair keeps the same
+# share below it.
+export CAP_MARGIN = 20
 
 # clock tree
-# A BUFx12 tree with a BUFx24 root on each clock net
+# clock_tree.tcl builds clk down to the leaf gates. The builder builds hclk from BUFx12 with BUFx24
+# roots.
 export PRE_CTS_TCL       = $(PCU_ROOT)/flow/clock_tree.tcl
 export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx12_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(PCU_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Run 09's global route met hold with 10 ps of margin and sign-off read -2.3 ps at FF, so routing took
+# about 12 ps. Every ps of margin costs buffers on the short scan links: before repair at the tree,
+# 5,487 endpoints had less than 10 ps at FF and 11,305 less than 18.
+export HOLD_SLACK_MARGIN = 12
 # Run 08's detailed route took 30 ps from the setup slack that global route left on the record
 # store's write pointer, so repair aims 25 ps above the limit.
 export SETUP_SLACK_MARGIN = 25
@@ -81,5 +88,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 # The ECO also loads the typical corner, at which clock-pin slew is judged.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ECO_CLOCK_SLEW_PS = 60
-export ECO_SETUP_MARGIN  = 10
+# The ECO repairs only what misses, so that it changes as few nets as it can.
+export ECO_SETUP_MARGIN  = 0
 export ECO_HOLD_MARGIN   = 5
