@@ -199,6 +199,15 @@ dict for {name record} [net_records [cell_places]] {
   }
 }
 set changed_count [llength $changed]
+if {$changed_count == 0} {
+  puts "eco: the repair changed nothing, so the routed layout goes on unchanged"
+  log_cmd global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  exit 0
+}
 
 # nets of the cells beside each new, moved or resized cell
 # In an incremental route the router gives access points only to the pins of the nets that it
@@ -252,7 +261,7 @@ proc route_changed {route_args} {
       return
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$error ne "DRT-1231" || $attempt == 2 || ![llength $pins]} {
+    if {$error ne "DRT-1231" || $attempt == 3 || ![llength $pins]} {
       error $error
     }
     foreach {match pin} $pins {
