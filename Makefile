@@ -5,8 +5,10 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 
 include flow/flow.mk
+include flow/handoff.mk
 include flow/netlist_sims.mk
 include flow/figures.mk
+include flow/pictures.mk
 
 .PHONY: help test model-test cases bench-check early-check signoff signoff-run
 

@@ -160,24 +160,3 @@ check-floorplan-test: $(FLOW_WORK)/place.done
 flow-clean:
 	rm -rf $(FLOW_WORK) $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_BUILD)/objects/asap7/pcu/$(PCU_SOURCE_KIND) \
 	  $(FLOW_BUILD)/reports/asap7/pcu/$(PCU_SOURCE_KIND)
-
-# hand-off views
-# Each corner's timing view is written in an openroad session of its own, because with both
-# corners loaded the fast view took the slow clock-to-output delays.
-HANDOFF := $(PCU_ROOT)/build/handoff
-.PHONY: handoff
-handoff: $(FLOW_WORK)/finish.done
-	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner CORNERS=$$corner || exit 1; \
-	done
-	mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/
-	cp $(FLOW_RESULTS)/pcu.lef $(FLOW_RESULTS)/pcu_slow.lib $(FLOW_RESULTS)/pcu_fast.lib $(HANDOFF)/
-	cp $(PCU_ROOT)/constraints/pcu.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
-
-# layout picture for the README, the flow's own picture of the final layout, made smaller
-.PHONY: picture
-picture: $(FLOW_WORK)/finish.done
-	convert $(FLOW_BUILD)/reports/asap7/pcu/$(PCU_SOURCE_KIND)/final_all.webp.png -resize 480x -colors 128 -strip \
-	  $(PCU_ROOT)/doc/layout.png

@@ -8,6 +8,8 @@ source scripts/steps.sh
 step flow make --no-print-directory finish
 step eco-applied grep -qx applied build/flow/base/eco.status
 step handoff make --no-print-directory handoff
+step handoff-top-level make --no-print-directory handoff-test
+step handoff-top-level-fails-on-bad-input make --no-print-directory handoff-test-bad
 
 # own checks on the final layout, each with its bad input
 step scan-shift make --no-print-directory scan-sim
