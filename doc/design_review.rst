@@ -3,7 +3,9 @@ Lemgo-PCU design review
 
 The plan was read against the requirements twice, each time by working concrete cases through it. Every fault
 that could be shown is a row below, with the fix now in the specification and the test or run that covers it.
-Rows R1 to R10 come from the first reading and S1 to S6 from the second. Every bench run named below passed at
+Rows R1 to R10 come from the first reading, S1 to S6 from the second, and C1 to C10 from a reading of the clock
+tree plan, which worked its cases on the databases of the clock-tree study before run 10 (wires estimated from
+placement). Every bench run named below passed at
 commit 25ce29f, the frozen RTL (``make bench-check``, twelve runs), and again in the sign-offs of runs 07 and 09,
 where gatesim also passed all twelve on the synthesized and the final netlist. R6 was also judged by the four-state
 simulation of the final netlists of runs 07 and 09, and R7 by their idle power. S6 was judged by the global routes
@@ -130,3 +132,70 @@ of runs 01, 06, 07, 08 and 09, none of which overflowed. R9 is answered by the c
      - The record macros are split into a north pair and a south pair with a corridor at mid height, free of
        macros, for the forwarded and read buses.
      - floorplan and global route of the first placed run; crossing count in the specification
+   * - C1
+     - The output registers' leaf gates are enabled by ``rast_ready`` (400 ps into the cycle). With the builder's
+       two levels below each leaf gate copy, the copy took the clock about 94 ps ahead of its registers, and 16 of
+       54 such enables missed setup by up to 24.1 ps after repair at the tree stage.
+     - serious
+     - Leaf gate copies drive at most 16 registers directly, without a builder tree, so a copy takes the clock
+       about 40 ps ahead of its registers.
+     - run 10, setup at SS in ``func``
+   * - C2
+     - The record bank gates stayed ICGx2 and drove a 25 fF macro pin in about 95 ps at SS, with 77.8 ps of slew at
+       TT at the macros. The specification called the gate's clock late, while it was about 80 ps early.
+     - serious
+     - The bank gates are taken to ICGx5 and hang one BUFx12 below a free regional gate made of two BUFx12. The
+       specification gives the gate's real clock.
+     - run 10, setup at SS and clock-pin slew at TT
+   * - C3
+     - Free branches (two BUFx12) sat about 17 ps ahead of the gated majority, and ``rast_ready`` into
+       ``u_record_store.read_pointer[13]`` missed setup by 14.8 ps.
+     - moderate
+     - The free regional gate is two BUFx12 in series, which brought the free registers' mean to 399.7 ps against
+       402.3 ps for the gated ones in the study.
+     - run 10, setup at SS in ``func``
+   * - C4
+     - The plan gave 399 to 454 ps of insertion at SS, against the project's bound of 355.5 ps, and did not state
+       the bound.
+     - moderate
+     - Leaf gates drive their registers directly, which removed about 60 ps. The specification states the bound
+       and what limits the tree against it. The bound is still missed.
+     - run 10, ``make figures`` (clock tree at SS and FF)
+   * - C5
+     - The builder builds each fabric-clock gate's net on its own, so gated and ungated ``hclk`` registers are no
+       longer balanced: 82 ps of skew against 8.7 ps in run 09.
+     - minor
+     - None yet. ``ahb_`` port registers stay within 66 ps of their mean against 125 ps.
+     - run 10, port skew and hold in sign-off
+   * - C6
+     - Scan chains are stitched by placement before the tree, so consecutive flops can hang from different taps:
+       at FF, 340 of 686 such links missed hold before repair, and the tree stage inserted about 9,000 hold
+       buffers.
+     - moderate
+     - None yet. Reordering each chain by leaf unit after the tree is the fix.
+     - run 10, hold buffers at the tree stage
+   * - C7
+     - The record macros were clocked about 56 ps after the transport registers that write them at FF, and 569 of
+       1,020 bank inputs missed the macros' 50 ps hold before repair.
+     - moderate
+     - As C2: the ICGx5 bank gate brings the macro edge towards the registers' depth.
+     - run 10, hold at FF
+   * - C8
+     - The 16 taps drive 1 to 14 regional gates over unbuffered wires, 20 ps of skew from that level alone and
+       57.3 ps of slew at TT at one tap before routing.
+     - moderate
+     - None yet. Balancing the taps' loads with dummy loads or a second driver is the fix.
+     - run 10, clock skew and clock-pin slew
+   * - C9
+     - The port-register rebalancer can only move a register within its own gate's tree, and the delay-chain
+       shortening had no chains to shorten in this tree.
+     - minor
+     - The shortening step is removed. The free branches' second BUFx12 (C3) moves the early ``rast_record``
+       registers.
+     - run 10, port skew in sign-off
+   * - C10
+     - The Clock gating section still placed the coarse gates at the root, and a setting's comment still named the
+       old tree.
+     - wording
+     - Both are corrected.
+     - this specification

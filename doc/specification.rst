@@ -184,7 +184,7 @@ Clock gating and idle power
 ---------------------------
 
 The block idles in two ways: empty, and stalled with every queue full while the rasterizer waits on shading.
-The compute clock has three coarse gates next to the clock root.
+The compute clock has three coarse gates, copied into every region of the core where their registers lie.
 
 .. list-table::
    :header-rows: 1
@@ -204,10 +204,10 @@ The compute clock has three coarse gates next to the clock root.
      - transport register, bank control and the banks' clock
      - a survivor at edges 10 to 12, or a backlog in the banks when the output registers can take it
 
-Each enable is a flop beside its gate, loaded on every edge from registered state. A gate whose enable flop is set
-after edge ``k`` passes edge ``k + 1``, so the wake condition looks two stages upstream. A gate near the root sees
-the clock early, and an enable from a flop placed beside it meets the gate's setup where a late enable from queue
-logic would not.
+Each enable is a flop loaded on every edge from registered state. A gate whose enable flop is set after edge ``k``
+passes edge ``k + 1``, so the wake condition looks two stages upstream. A clock gate sees the clock earlier than
+the registers below it, and an enable from a flop meets the gate's setup where a late enable from queue logic
+would not.
 
 Below the coarse gates, every register group has a leaf gate on its load enable (valid and not stalled), which
 also freezes the operands of idle products, and every configuration register has one on its write strobe. The
@@ -219,22 +219,92 @@ pointers, full bits, the enable flops and the synchronizers.
 Clock tree
 ----------
 
-Both clocks enter on a buffer placed at their pins, because the port is specified with a small driver. On ``clk``
-the root buffer drives the three coarse gates, which sit beside it on the south edge with their enable flops, and a
-second buffer that feeds the rest of the tree. The coarse gates therefore take the clock a few tens of picoseconds
-after the pin, and each enable travels a few microns from its flop. The tree builder then builds one tree below
-each gate and below the second buffer, from BUFx12 cells with BUFx24 roots, estimated on M5 and routed on M4 to M7.
-Synthesis gives the leaf gates the smallest clock gate, so the flow takes them two sizes up (ICGx3) before the tree
-is built.
+Both clocks enter on a buffer placed at their pins, because the port is specified with a small driver. The fabric
+clock has 585 registers near the north edge, and the tree builder builds its tree from that buffer.
 
-The tree builder balances macros and clock gates on trees of their own, and on its own it clocked the macros well
-ahead of the registers. The memory clock pins are therefore taken off the clock nets before the tree is built and
-joined afterwards to the leaf net nearest to each pin below the net that they came from, so that a memory is
-clocked with the registers around it. The two bank gates of the record store clock only memories, and their enable
-follows ``rast_ready``, which arrives 400 ps into the cycle. Each bank gate is joined the same way to a leaf of the
-free tree, so that its enable is checked against a leaf clock, and each memory behind it gets a buffer of its own at
-its clock pin. The SDC is read again after the tree, so that the port budgets count from the mean arrival at the
-registers.
+The compute clock is built by the flow itself, down to the registers. Every ``clk`` register is the same number of
+cells from the pin, and the branches are balanced by their structure instead of by delay buffers on the faster
+ones.
+
+.. list-table:: Levels of the compute clock, from the pin to a register
+   :header-rows: 1
+
+   * - level
+     - cells
+     - placed
+   * - root
+     - BUFx16f
+     - at the ``clk`` pin on the south edge
+   * - trunk
+     - BUFx24
+     - halfway from the pin to the centre of the core
+   * - hub
+     - BUFx24
+     - at the centre of the core
+   * - H-tree, four levels
+     - 2, 4, 8 and 16 BUFx24
+     - each level splits in two, across x and then across y, so every buffer drives two others over equal wires;
+       the 16 taps sit at the centres of a 4 x 4 grid of regions, each about 46 x 58 um
+   * - regional gate
+     - a copy of a coarse gate (ICGx5), or two BUFx12 in series on the free clock
+     - one for every eight leaf units of a section that lie in one 25 um square of a region, at their centre
+   * - leaf unit
+     - a copy of a leaf gate (ICGx3, or ICGx5 above eight registers), or a BUFx12 for registers without a leaf
+       gate
+     - one for every group of at most 16 registers in a 12 um square, at their centre, driving them directly;
+       squares with fewer than four registers join the nearest group with room, and sparse registers are grouped
+       over larger squares
+
+The four kinds of branch differ only at the two gate levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - regional gate
+     - leaf unit
+   * - coarse-gated and leaf-gated (most registers)
+     - coarse gate copy
+     - leaf gate copy
+   * - leaf-gated on the free clock (output registers, configuration)
+     - two BUFx12
+     - leaf gate copy
+   * - coarse-gated without a leaf gate
+     - coarse gate copy
+     - BUFx12
+   * - free
+     - two BUFx12
+     - BUFx12
+
+The two BUFx12 stand in for the delay of a coarse gate copy. A leaf gate copy is slower than a BUFx12 by 10 to 40 ps
+at SS, depending on its load, and that is most of the skew that the structure leaves. A gate nested below a leaf
+gate, or a leaf gate that drives more than registers, keeps its own tree from the builder.
+
+The memories are clocked at about the depth of the registers. A register file's clock pin hangs two BUFx12 below
+the regional gate of its section, beside the pin. The two bank gates of the record store are copied so that each
+record macro has its own gate beside its clock pin, taken up to ICGx5 for the macro's 25 fF pin, and each gate
+hangs one BUFx12 below a regional gate of the free clock. Their enable follows ``rast_ready``, which arrives 400 ps
+into the cycle, and a bank gate takes the clock about 50 ps ahead of the registers, so that enable path is one of
+the tightest in the block.
+
+The coarse gates exist only as their copies, so each gate sits beside the registers that it clocks. Its enable
+flop stays where placement put it and reaches its 15 to 71 copies over a net that repair buffers after the tree. A
+copy takes the clock at its tap, about 290 ps after the pin at SS, while the enable flop is clocked at about
+400 ps, so the enable has the cycle less about 110 ps and its wire.
+
+The leaf gate copies take the clock about 40 ps ahead of their registers. Where a leaf gate's enable is late, as
+for the output registers behind ``rast_ready``, that is the margin the gate's setup check loses against a
+register's.
+
+The flow's clock nets are routed on M4 to M7 and estimated on M5 (19.3 ohm/um and 0.17 fF/um). The SDC is read again
+after the tree, so that the port budgets count from the mean arrival at the registers.
+
+The project's own figure bounds the insertion delay at 40% of the period (355.5 ps) and the skew at 10% (88.9 ps),
+over every ``clk`` register at SS and at FF. This tree does not reach the insertion bound, and distance is what
+limits it. The pin is on the south edge, 135 um from the centre of the core, and that costs about 95 ps at SS. The
+H-tree adds about 160 ps, and the two gate levels 80 to 110 ps. A study at the clock tree stage on run 09's
+placement, with wires estimated from placement, gave 361 to 441 ps at SS over every ``clk`` register (80 ps of
+skew), against 493 to 606 ps (131 ps) for run 09's tree.
 
 Test
 ----
