@@ -165,6 +165,10 @@ if {$shift} {
       -to $reset_synchronizers
     set_multicycle_path -setup 5 -from [get_ports rst_n]
     set_multicycle_path -hold 4 -from [get_ports rst_n]
+    # Into the fabric clock's registers the crossing bound below would hold the bypass paths to one
+    # compute period, which cost run 10 a -66 ps miss that no sign-off mode has.
+    set_max_delay [expr {5 * $compute_period}] -ignore_clock_latency -from [get_ports rst_n] \
+      -to [get_clocks hclk]
     set_false_path -hold -from [get_ports {rst_n hresetn}] -to $reset_synchronizers
 
     # The scan inputs switch only in shift, whose period is over five compute periods, so the flow
