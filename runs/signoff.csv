@@ -8,16 +8,16 @@ pcu,bench_idle_stalled_to_ns,3228.1
 pcu,bench_latency_cycles,13
 pcu,bench_load_from_ns,437.3
 pcu,bench_load_to_ns,1774
-pcu,cell_area_um2,15099.4
+pcu,cell_area_um2,14439
 pcu,core_area_um2,42658.3
 pcu,die_area_um2,43594.5
-pcu,excepted_endpoints,2768
+pcu,excepted_endpoints,2834
 pcu,exceptions,12
-pcu,hold_slack_ns,-0.021477
+pcu,hold_slack_ns,-0.002521
 pcu,max_delays_ns,9.27192
 pcu,period_ns,0.8888
-pcu,power_mw,111.616
-pcu,setup_slack_ns,0.006618
+pcu,power_mw,102.031
+pcu,setup_slack_ns,0.018599
 pcu,synth_cells,92077
-pcu,timed_endpoints,54709
-pcu,wire_length_um,711392
+pcu,timed_endpoints,56891
+pcu,wire_length_um,693219
