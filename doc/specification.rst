@@ -364,7 +364,8 @@ the outline is frozen the flow sizes the core from the synthesized netlist.
      - ``u_vertex_queue0`` (north), ``u_prim_queue``, ``u_vertex_queue1`` (south), stacked about the middle
        height, mirrored (MY) so their pins face east toward snap and dispatch
    * - centre
-     - snap, position buffer and dispatch in the west, lane 0 north and lane 1 south, the crossbar between them
+     - snap, position buffer and dispatch in the west, the two lanes north and south (placement puts lane 1 north),
+       the crossbar between them
    * - north-east pair
      - ``u_record_bank0_lo`` and ``u_record_bank1_lo``, R0, flush with the north core edge, pins facing west
    * - south-east pair
@@ -431,7 +432,7 @@ Pins
      - 225 um
      - 4,690
    * - north
-     - 87
+     - 88
      - M5 (48 nm pitch)
      - 181 um
      - 3,760
