@@ -17,6 +17,8 @@ hold repair. Overflow is from a global route, where one was run.
      - overflow
      - DRC
      - standard-cell area
+     - hold buffers, tree + global route
+     - cells at the end, without fill and tap
      - record
    * - 01
      - 2351342
@@ -27,6 +29,8 @@ hold repair. Overflow is from a global route, where one was run.
      - 0
      - not run
      - 11,611 um\ :sup:`2`
+     - no tree
+     - not recorded
      - first placement of the full RTL
    * - 02
      - 2351342 with scan and repair
@@ -37,6 +41,8 @@ hold repair. Overflow is from a global route, where one was run.
      - not run
      - not run
      - 12,000 um\ :sup:`2` at the floorplan
+     - no tree
+     - not recorded
      - scan flops and timing repair at placement
    * - 03
      - a97417a
@@ -47,6 +53,8 @@ hold repair. Overflow is from a global route, where one was run.
      - not run
      - not run
      - 12,443 um\ :sup:`2` at the floorplan, 13,113 placed
+     - no tree
+     - not recorded
      - stage-9 adders as kept blocks
    * - 04
      - fc2d557
@@ -57,6 +65,8 @@ hold repair. Overflow is from a global route, where one was run.
      - not run
      - not run
      - 12,542 um\ :sup:`2` at the floorplan, 13,025 placed
+     - no tree
+     - not recorded
      - stage-8 constants through a kept adder
    * - 06
      - RTL of 600e94b, flow of 25ce29f
@@ -67,6 +77,8 @@ hold repair. Overflow is from a global route, where one was run.
      - 0
      - 20,170 at 90% of the first pass, stopped
      - 12,942 um\ :sup:`2` placed, +9.0% in hold buffers at the clock tree
+     - 1,743 + not run
+     - not recorded
      - first clock tree and global route
    * - 07
      - RTL of 25ce29f, flow of 9b7a79d
@@ -77,6 +89,8 @@ hold repair. Overflow is from a global route, where one was run.
      - 0
      - 0 (router); signoff's drc passed
      - 14,818 um\ :sup:`2` (signoff), 12,497 at the floorplan
+     - 1,294 + 563
+     - 113,648 (signoff)
      - first full pass to GDS and sign-off
    * - 08
      - d55b5bf from a clean checkout (``make signoff``)
@@ -87,6 +101,8 @@ hold repair. Overflow is from a global route, where one was run.
      - 0
      - 0 (router); signoff's drc passed
      - 15,124 um\ :sup:`2` (signoff), 13,105 placed
+     - 1,052 + 1,766
+     - 117,361
      - new power grid (IR 13.9% to 2.61%), port registers, RTL check proved
    * - 09
      - 11a0a9a from a clean checkout (``make signoff``)
@@ -97,6 +113,21 @@ hold repair. Overflow is from a global route, where one was run.
      - 0
      - 0 (router); signoff's drc passed
      - 15,099 um\ :sup:`2` (signoff)
+     - 19,763 + 657
+     - 116,727
      - frozen outline, M8 and M9 every 10.8 um (IR 2.61% to 1.05%), memory leaves split, margins before routing
+
+   * - 10
+     - 7c53088 from a clean checkout (``make signoff``), release 1.0
+     - GDS and full sign-off; the ECO stopped on GRT-0703 and was not applied
+     - +18.6 ps (signoff, extracted)
+     - 0
+     - -2.5 ps (signoff, FF, func and shift, 1 endpoint)
+     - 0
+     - 0 (router); signoff's drc passed
+     - 14,439 um\ :sup:`2` (signoff)
+     - 12,125 + 740
+     - 107,349
+     - the flow's own tree on clk (insertion at SS 577.7 to 449.5 ps), flow mode covers shift's hold, hand-off views
 
 From run 06 on, timing is signoff's or OpenROAD's with propagated clocks, as each row says.
