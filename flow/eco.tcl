@@ -1,6 +1,8 @@
 # ECO on the routed database: clock leaf splits and repair on extracted parasitics, then reroute
 
 source $::env(SCRIPTS_DIR)/util.tcl
+set ::eco_dir [file dirname [file normalize [info script]]]
+source $::eco_dir/eco_wires.tcl
 
 # libraries
 # Clock-pin slew is judged at the typical corner, so the ECO loads it beside slow and fast.
@@ -215,25 +217,41 @@ if {$changed_count == 0} {
   exit 0
 }
 
-# nets of the cells beside each new, moved or resized cell
-# In an incremental route the router gives access points only to the pins of the nets that it
-# routes. A later pass that rips up a routed net beside a changed cell then stops on DRT-1231, as
-# the first ECO of run 08 did after 55 minutes, so those nets are rerouted as well.
+# nets beside each new, moved or resized cell
+# A new or moved cell can take the access of a neighbour's pin, or land under another net's
+# wires, and the reroute below holds every net that it does not route. So the nets of the cells
+# within 1 um of each such cell, and the nets whose wires cross it, are rerouted as well.
 set bin [ord::microns_to_dbu 5.0]
 set margin [ord::microns_to_dbu 1.0]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+
+proc binned_instances {bin} {
+  set bins [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+  }
+  return $bins
 }
-set neighbour_nets [dict create]
-dict for {name place} [cell_places] {
-  if {[dict exists $before_places $name] && [dict get $before_places $name] eq $place} continue
-  set box [[$block findInst $name] getBBox]
-  set x_low [expr {[$box xMin] - $margin}]
-  set x_high [expr {[$box xMax] + $margin}]
-  set y_low [expr {[$box yMin] - $margin}]
-  set y_high [expr {[$box yMax] + $margin}]
+
+proc nets_of_insts {insts} {
+  set names {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      lappend names [$net getName]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# instances within margin of a box
+proc insts_near {bins bin margin x_low y_low x_high y_high} {
+  set x_low [expr {$x_low - $margin}]
+  set x_high [expr {$x_high + $margin}]
+  set y_low [expr {$y_low - $margin}]
+  set y_high [expr {$y_high + $margin}]
+  set found {}
   for {set bin_x [expr {$x_low / $bin - 1}]} {$bin_x <= $x_high / $bin} {incr bin_x} {
     for {set bin_y [expr {$y_low / $bin - 1}]} {$bin_y <= $y_high / $bin} {incr bin_y} {
       if {![dict exists $bins $bin_x,$bin_y]} continue
@@ -241,76 +259,357 @@ dict for {name place} [cell_places] {
         set other_box [$other getBBox]
         if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high ||
             [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-          dict set neighbour_nets [$net getName] 1
+        lappend found $other
+      }
+    }
+  }
+  return $found
+}
+
+# nets whose routed shapes cross any of the boxes
+proc nets_over {boxes bin} {
+  if {![llength $boxes]} {
+    return {}
+  }
+  set box_bins [dict create]
+  foreach box $boxes {
+    lassign $box x_low y_low x_high y_high
+    for {set bin_x [expr {$x_low / $bin}]} {$bin_x <= $x_high / $bin} {incr bin_x} {
+      for {set bin_y [expr {$y_low / $bin}]} {$bin_y <= $y_high / $bin} {incr bin_y} {
+        dict lappend box_bins $bin_x,$bin_y $box
+      }
+    }
+  }
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+    set hit 0
+    $itr begin $wire
+    while {!$hit && [$itr getNextPath $path]} {
+      while {!$hit && [$itr getNextShape $path_shape]} {
+        set shape [[$path_shape cget -shape] getBox]
+        set sx_low [$shape xMin]
+        set sy_low [$shape yMin]
+        set sx_high [$shape xMax]
+        set sy_high [$shape yMax]
+        for {set bin_x [expr {$sx_low / $bin}]} {!$hit && $bin_x <= $sx_high / $bin} {incr bin_x} {
+          for {set bin_y [expr {$sy_low / $bin}]} {!$hit && $bin_y <= $sy_high / $bin} {incr bin_y} {
+            if {![dict exists $box_bins $bin_x,$bin_y]} continue
+            foreach box [dict get $box_bins $bin_x,$bin_y] {
+              lassign $box x_low y_low x_high y_high
+              if {$sx_high >= $x_low && $sx_low <= $x_high && $sy_high >= $y_low && $sy_low <= $y_high} {
+                set hit 1
+                break
+              }
+            }
+          }
         }
       }
     }
+    if {$hit} {
+      lappend names [$net getName]
+    }
   }
+  return $names
 }
-set changed [lsort -unique [concat $changed [dict keys $neighbour_nets]]]
+
+set bins [binned_instances $bin]
+set near {}
+set boxes {}
+dict for {name place} [cell_places] {
+  if {[dict exists $before_places $name] && [dict get $before_places $name] eq $place} continue
+  set box [[$block findInst $name] getBBox]
+  lappend near {*}[insts_near $bins $bin $margin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set neighbours [nets_of_insts [lsort -unique $near]]
+set crossing [nets_over $boxes $bin]
+set changed [lsort -unique [concat $changed $neighbours $crossing]]
 foreach name $changed {
   destroy_wire $name
 }
-puts "eco: [llength $changed] nets to reroute, $changed_count of them changed"
+puts "eco: [llength $changed] nets to reroute: $changed_count changed, [llength $neighbours] beside\
+  [llength $boxes] new or moved cells, [llength $crossing] with wires over them"
 log_cmd global_route -end_incremental
 
 # non-default rules
-# The clock's root and trunk nets keep the wires that the router gave them at twice the spacing,
-# but the ECO's router no longer holds them to that rule. In run 13 the ECO's detailed routing
-# ended its 64 passes with 296 violations, 281 of them on the 124 nets with a rule (the tree
-# builder's roots and the six trunk nets), mostly metal spacing to the rails at their cells' pins
-# on M1 and M2, where the main route had left none; sign-off holds those nets to the LEF's spacing.
-set rule_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr rule_nets
+# The nets that are rerouted no longer carry a non-default rule. In run 13 the ECO's router ended
+# its 64 passes with 296 violations, 281 of them on the 124 nets with a rule (the tree builder's
+# roots and the six trunk nets), mostly metal spacing to the rails at their cells' pins on M1
+# and M2, where the main route had left none; sign-off holds those nets to the LEF's spacing.
+proc drop_rules {names} {
+  set count 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr count
+    }
+  }
+  return $count
+}
+
+# detailed route with every other net held
+# The router runs in a scratch session (flow/eco_route.tcl) on this layout written as DEF, with
+# every net but those to reroute held as fixed special wiring. In the ECO's own session the
+# router reworked untouched nets over the whole die: 12 minutes a pass, DRT-1231 on a pin of a
+# net it was not asked to route, and in run 13 15 shorts left after 44 passes. A route that ends
+# with violations, or whose count the scratch session's log does not give, stops the ECO.
+set route_dir $::env(OBJECTS_DIR)/eco_route
+file mkdir $route_dir
+
+proc filter_guides {from to names} {
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set in [open $from]
+  set out [open $to w]
+  set keep 0
+  set found 0
+  while {[gets $in line] >= 0} {
+    if {$line ne "" && [string index $line 0] ni {( )} && ![string is digit [string index $line 0]]} {
+      set keep [dict exists $wanted $line]
+      if {$keep} {
+        incr found
+      }
+    }
+    if {$keep} {
+      puts $out $line
+    }
+  }
+  close $in
+  close $out
+  return $found
+}
+
+# Each step of the DEF's regular wiring, encoded as the DEF reader does.
+proc encode_routed_def {file names} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set handle [open $file]
+  set in_nets 0
+  set statements [dict create]
+  set statement ""
+  while {[gets $handle line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [regexp {^NETS } $line]
+      continue
+    }
+    if {[regexp {^END NETS} $line]} break
+    append statement " " $line
+    if {[regexp {;\s*$} $line]} {
+      set tokens [regexp -all -inline {\S+} $statement]
+      set statement ""
+      if {[lindex $tokens 0] ne "-"} {
+        close $handle
+        error "eco: unparsed statement in the routed DEF: [lrange $tokens 0 3]"
+      }
+      dict set statements [lindex $tokens 1] $tokens
+    }
+  }
+  close $handle
+  set encoder [odb::new_dbWireEncoder]
+  foreach name $names {
+    if {![dict exists $statements $name]} {
+      error "eco: net $name is not in the routed DEF"
+    }
+    set tokens [dict get $statements $name]
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    $encoder begin $wire
+    set mode attribute
+    set type ROUTED
+    set x 0
+    set y 0
+    set count [llength $tokens]
+    for {set i 2} {$i < $count} {incr i} {
+      set token [lindex $tokens $i]
+      if {$token eq ";"} {
+        break
+      } elseif {$token eq "+"} {
+        incr i
+        set keyword [lindex $tokens $i]
+        if {$keyword in {ROUTED FIXED COVER NOSHIELD}} {
+          set mode route
+          set type $keyword
+          incr i
+          $encoder newPath [$tech findLayer [lindex $tokens $i]] $type
+        } else {
+          set mode attribute
+        }
+      } elseif {$mode eq "attribute"} {
+        continue
+      } elseif {$token eq "NEW"} {
+        incr i
+        $encoder newPath [$tech findLayer [lindex $tokens $i]] $type
+      } elseif {$token eq "("} {
+        set values {}
+        for {incr i} {[lindex $tokens $i] ne ")"} {incr i} {
+          lappend values [lindex $tokens $i]
+        }
+        if {[lindex $values 0] ne "*"} {
+          set x [lindex $values 0]
+        }
+        if {[lindex $values 1] ne "*"} {
+          set y [lindex $values 1]
+        }
+        if {[llength $values] == 2} {
+          $encoder addPoint $x $y
+        } elseif {[llength $values] == 3} {
+          $encoder addPoint $x $y [lindex $values 2]
+        } else {
+          error "eco: unparsed point ( $values ) of net $name"
+        }
+      } elseif {$token eq "RECT"} {
+        if {[lindex $tokens [expr {$i + 1}]] ne "(" || [lindex $tokens [expr {$i + 6}]] ne ")"} {
+          error "eco: unparsed RECT of net $name"
+        }
+        $encoder addRect {*}[lrange $tokens [expr {$i + 2}] [expr {$i + 5}]]
+        incr i 6
+      } elseif {$token in {VIRTUAL MASK TAPER TAPERRULE STYLE}} {
+        error "eco: the routed DEF has $token in net $name, which the ECO does not copy"
+      } else {
+        set via [$tech findVia $token]
+        if {$via ne "NULL"} {
+          $encoder addTechVia $via
+        } else {
+          set via [$block findVia $token]
+          if {$via eq "NULL"} {
+            error "eco: via $token of net $name is in neither the technology nor the block"
+          }
+          $encoder addVia $via
+        }
+      }
+    }
+    $encoder end
   }
 }
-puts "eco: $rule_nets nets no longer carry a non-default rule"
 
-# detailed route
-# The router can stop on a pin of an untouched net that has lost its access point (DRT-1231).
-# That net's wire goes too, and the router starts again. A route that ends with violations, or
-# whose count the log does not give, stops the ECO: in run 13 the ECO wrote a layout with 296
-# violations and called itself applied.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-proc route_changed {route_args} {
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -variable output [list detailed_route {*}$route_args]} error]} {
-      set counts [regexp -all -inline {Number of violations = (\d+)} $output]
-      if {![llength $counts]} {
-        error "eco: the router's log gives no count of violations"
-      }
-      set left [lindex $counts end]
-      if {$left != 0} {
-        error "eco: detailed routing ended with $left violations"
-      }
-      puts "eco: detailed routing ended with no violations"
-      return
+# Returns the pins that the router found without an access point, or nothing once the nets are
+# routed without violations and their wiring is encoded here.
+proc route_held {names attempt route_dir} {
+  set block [ord::get_db_block]
+  set net_file $route_dir/nets_$attempt.txt
+  set handle [open $net_file w]
+  puts $handle [join $names "\n"]
+  close $handle
+  write_def $route_dir/patched_$attempt.def
+  write_guides $route_dir/all_$attempt.guide
+  set found [filter_guides $route_dir/all_$attempt.guide $route_dir/guides_$attempt.txt $names]
+  if {$found != [llength $names]} {
+    error "eco: guides found for $found of [llength $names] nets to reroute"
+  }
+  set ::env(ECO_ROUTE_DEF) $route_dir/patched_$attempt.def
+  set ::env(ECO_ROUTE_GUIDES) $route_dir/guides_$attempt.txt
+  set ::env(ECO_ROUTE_NETS) $net_file
+  set ::env(ECO_ROUTE_WIRES) $route_dir/routed_$attempt.def
+  set ::env(ECO_ROUTE_SHAPES) $route_dir/shapes_$attempt.txt
+  set ::env(ECO_ROUTE_DRC) $::env(REPORTS_DIR)/5_5_eco_drc.rpt
+  set ::env(ECO_ROUTE_THREADS) $::env(NUM_CORES)
+  set log $::env(LOG_DIR)/5_5_eco_route_$attempt.log
+  set failed [catch {exec $::env(OPENROAD_EXE) -no_init -exit $::eco_dir/eco_route.tcl >& $log} error]
+  set handle [open $log]
+  set output [read $handle]
+  close $handle
+  foreach line [split $output "\n"] {
+    if {[regexp {^eco_route:|DRT-1231|Number of violations|^Error} $line]} {
+      puts "eco_route ($attempt): $line"
     }
+  }
+  if {$failed} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$error ne "DRT-1231" || $attempt == 3 || ![llength $pins]} {
-      error $error
+    if {[llength $pins]} {
+      set found {}
+      foreach {match pin} $pins {
+        lappend found $pin
+      }
+      return $found
     }
-    foreach {match pin} $pins {
+    error "eco: the scratch route stopped (see $log)"
+  }
+  set counts [regexp -all -inline {Number of violations = (\d+)} $output]
+  if {![llength $counts]} {
+    error "eco: the scratch route's log gives no count of violations"
+  }
+  set left [lindex $counts end]
+  if {$left != 0} {
+    error "eco: detailed routing ended with $left violations"
+  }
+  encode_routed_def $route_dir/routed_$attempt.def $names
+  set handle [open $route_dir/shapes_$attempt.txt]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    set name [lindex $line 0]
+    set copied [wire_summary [[$block findNet $name] getWire]]
+    if {$copied ne [lrange $line 1 end]} {
+      close $handle
+      error "eco: net $name has segments, vias and area $copied here and [lrange $line 1 end] in the scratch route"
+    }
+  }
+  close $handle
+  puts "eco: [llength $names] nets rerouted with no violations, and their wiring copied"
+  return {}
+}
+
+proc reroute {names route_dir bins bin margin} {
+  for {set attempt 1} {1} {incr attempt} {
+    puts "eco: [drop_rules $names] of the nets to reroute no longer carry a non-default rule"
+    set pins [route_held $names $attempt $route_dir]
+    if {![llength $pins]} {
+      return $names
+    }
+    if {$attempt == 3} {
+      error "eco: pins without access point after three attempts: $pins"
+    }
+    # The nets of the cells around a pin without access are rerouted too.
+    set near {}
+    foreach pin $pins {
       set iterm [[ord::get_db_block] findITerm $pin]
       if {$iterm eq "NULL"} {
         set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin]]
       }
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        puts "eco: rerouting [[$iterm getNet] getName] for $pin"
-        destroy_wire [[$iterm getNet] getName]
+      if {$iterm eq "NULL"} {
+        error "eco: pin $pin without access point is not in the design"
       }
+      set box [[$iterm getInst] getBBox]
+      lappend near {*}[insts_near $bins $bin $margin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+    set more [nets_of_insts [lsort -unique $near]]
+    puts "eco: [llength $more] nets around [llength $pins] pins without access are rerouted as well"
+    foreach name $more {
+      destroy_wire $name
+    }
+    set names [lsort -unique [concat $names $more]]
   }
 }
-route_changed $route_args
+
+set rerouted [reroute $changed $route_dir $bins $bin $margin]
+set before_antennas [net_records [cell_places]]
+set before_antenna_places [cell_places]
 if {[repair_antennas]} {
-  route_changed $route_args
+  set diode_nets {}
+  dict for {name record} [net_records [cell_places]] {
+    if {![dict exists $before_antennas $name] || [dict get $before_antennas $name] ne $record} {
+      lappend diode_nets $name
+    }
+  }
+  puts "eco: antenna repair changed [llength $diode_nets] nets, which are rerouted"
+  foreach name $diode_nets {
+    destroy_wire $name
+  }
+  reroute $diode_nets $route_dir [binned_instances $bin] $bin $margin
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
 

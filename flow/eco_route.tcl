@@ -1,0 +1,104 @@
+# ECO reroute in a scratch session: the nets that the ECO changed are routed, and every other
+# net is held as it is
+#
+# The ECO writes its patched layout as DEF. Here every net that is not to be rerouted becomes a
+# special net whose wires are special wires, which the detailed router keeps as fixed shapes, so
+# that it routes only the changed nets and their neighbours and cannot move anything else. The
+# routed nets' wiring is written out as DEF, which the ECO session encodes into its own database
+# (flow/eco.tcl).
+#
+# Why a scratch session: the ECO's own session let the router rip up and reroute untouched nets
+# over the whole die (12 minutes a pass, DRT-1231 on pins it had not been asked to route, and 15
+# shorts left after 44 passes in run 13). Run on the ECO's database itself, with its access points
+# from the main route, this routing crashed as the router wrote its access points back; read from
+# DEF it does not.
+#
+# Inputs (environment): ECO_ROUTE_DEF, ECO_ROUTE_GUIDES (guides of the nets to route only),
+# ECO_ROUTE_NETS (a file with one net name a line), ECO_ROUTE_WIRES (DEF out), ECO_ROUTE_SHAPES
+# (each routed net's shapes in short, out), ECO_ROUTE_DRC,
+# ECO_ROUTE_THREADS, and the flow's TECH_LEF, SC_LEF and ADDITIONAL_LEFS.
+
+source [file join [file dirname [file normalize [info script]]] eco_wires.tcl]
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(ECO_ROUTE_DEF)
+set block [ord::get_db_block]
+
+set handle [open $::env(ECO_ROUTE_NETS)]
+set route_nets [dict create]
+foreach name [split [string trim [read $handle]] "\n"] {
+  if {[$block findNet $name] eq "NULL"} {
+    error "eco_route: net $name is not in the design"
+  }
+  dict set route_nets $name 1
+}
+close $handle
+
+# held nets
+set itr [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set held 0
+set segments 0
+set vias 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $route_nets [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y NONE
+          incr vias
+        } else {
+          set box [$shape getBox]
+          odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+          incr segments
+        }
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net clearGuides
+  $net setSpecial
+  incr held
+}
+puts "eco_route: [dict size $route_nets] nets to route; $held nets held as $segments segments and $vias vias"
+
+read_guides $::env(ECO_ROUTE_GUIDES)
+set_thread_count $::env(ECO_ROUTE_THREADS)
+# The caller reads the count of violations, and any DRT-1231, from this session's log.
+detailed_route -output_drc $::env(ECO_ROUTE_DRC) -droute_end_iter 64 -verbose 1
+
+# routed wiring
+# The held nets are removed, so that the DEF that this session writes has only the routed nets in
+# its NETS section; the ECO session encodes their wiring from it as the DEF reader would, and
+# compares each net's shapes with those written here.
+set handle [open $::env(ECO_ROUTE_SHAPES) w]
+dict for {name unused} $route_nets {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    close $handle
+    error "eco_route: net $name has no wire after routing"
+  }
+  puts $handle [list $name {*}[wire_summary $wire]]
+}
+close $handle
+foreach net [$block getNets] {
+  if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    odb::dbNet_destroy $net
+  }
+}
+write_def $::env(ECO_ROUTE_WIRES)
+puts "eco_route: wiring of [dict size $route_nets] nets written"
