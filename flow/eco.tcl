@@ -220,9 +220,11 @@ if {$changed_count == 0} {
 # nets beside each new, moved or resized cell
 # A new or moved cell can take the access of a neighbour's pin, or land under another net's
 # wires, and the reroute below holds every net that it does not route. So the nets of the cells
-# within 1 um of each such cell, and the nets whose wires cross it, are rerouted as well.
+# within 1 um of each such cell, and the nets whose wires on M1 and M2 come within 0.1 um of it,
+# are rerouted as well.
 set bin [ord::microns_to_dbu 5.0]
 set margin [ord::microns_to_dbu 1.0]
+set spacing [ord::microns_to_dbu 0.1]
 
 proc binned_instances {bin} {
   set bins [dict create]
@@ -266,7 +268,8 @@ proc insts_near {bins bin margin x_low y_low x_high y_high} {
   return $found
 }
 
-# nets whose routed shapes cross any of the boxes
+# nets whose routed shapes on M1 and M2, where the cells' pins and their access lie, cross any of
+# the boxes
 proc nets_over {boxes bin} {
   if {![llength $boxes]} {
     return {}
@@ -291,7 +294,18 @@ proc nets_over {boxes bin} {
     $itr begin $wire
     while {!$hit && [$itr getNextPath $path]} {
       while {!$hit && [$itr getNextShape $path_shape]} {
-        set shape [[$path_shape cget -shape] getBox]
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set level [[$via getBottomLayer] getRoutingLevel]
+        } else {
+          set level [[$shape getTechLayer] getRoutingLevel]
+        }
+        if {$level > 2} continue
+        set shape [$shape getBox]
         set sx_low [$shape xMin]
         set sy_low [$shape yMin]
         set sx_high [$shape xMax]
@@ -324,8 +338,8 @@ dict for {name place} [cell_places] {
   if {[dict exists $before_places $name] && [dict get $before_places $name] eq $place} continue
   set box [[$block findInst $name] getBBox]
   lappend near {*}[insts_near $bins $bin $margin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  lappend boxes [list [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
+    [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
 }
 set neighbours [nets_of_insts [lsort -unique $near]]
 set crossing [nets_over $boxes $bin]
@@ -388,116 +402,6 @@ proc filter_guides {from to names} {
   return $found
 }
 
-# Each step of the DEF's regular wiring, encoded as the DEF reader does.
-proc encode_routed_def {file names} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set wanted [dict create]
-  foreach name $names {
-    dict set wanted $name 1
-  }
-  set handle [open $file]
-  set in_nets 0
-  set statements [dict create]
-  set statement ""
-  while {[gets $handle line] >= 0} {
-    if {!$in_nets} {
-      set in_nets [regexp {^NETS } $line]
-      continue
-    }
-    if {[regexp {^END NETS} $line]} break
-    append statement " " $line
-    if {[regexp {;\s*$} $line]} {
-      set tokens [regexp -all -inline {\S+} $statement]
-      set statement ""
-      if {[lindex $tokens 0] ne "-"} {
-        close $handle
-        error "eco: unparsed statement in the routed DEF: [lrange $tokens 0 3]"
-      }
-      dict set statements [lindex $tokens 1] $tokens
-    }
-  }
-  close $handle
-  set encoder [odb::new_dbWireEncoder]
-  foreach name $names {
-    if {![dict exists $statements $name]} {
-      error "eco: net $name is not in the routed DEF"
-    }
-    set tokens [dict get $statements $name]
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set wire [odb::dbWire_create $net]
-    $encoder begin $wire
-    set mode attribute
-    set type ROUTED
-    set x 0
-    set y 0
-    set count [llength $tokens]
-    for {set i 2} {$i < $count} {incr i} {
-      set token [lindex $tokens $i]
-      if {$token eq ";"} {
-        break
-      } elseif {$token eq "+"} {
-        incr i
-        set keyword [lindex $tokens $i]
-        if {$keyword in {ROUTED FIXED COVER NOSHIELD}} {
-          set mode route
-          set type $keyword
-          incr i
-          $encoder newPath [$tech findLayer [lindex $tokens $i]] $type
-        } else {
-          set mode attribute
-        }
-      } elseif {$mode eq "attribute"} {
-        continue
-      } elseif {$token eq "NEW"} {
-        incr i
-        $encoder newPath [$tech findLayer [lindex $tokens $i]] $type
-      } elseif {$token eq "("} {
-        set values {}
-        for {incr i} {[lindex $tokens $i] ne ")"} {incr i} {
-          lappend values [lindex $tokens $i]
-        }
-        if {[lindex $values 0] ne "*"} {
-          set x [lindex $values 0]
-        }
-        if {[lindex $values 1] ne "*"} {
-          set y [lindex $values 1]
-        }
-        if {[llength $values] == 2} {
-          $encoder addPoint $x $y
-        } elseif {[llength $values] == 3} {
-          $encoder addPoint $x $y [lindex $values 2]
-        } else {
-          error "eco: unparsed point ( $values ) of net $name"
-        }
-      } elseif {$token eq "RECT"} {
-        if {[lindex $tokens [expr {$i + 1}]] ne "(" || [lindex $tokens [expr {$i + 6}]] ne ")"} {
-          error "eco: unparsed RECT of net $name"
-        }
-        $encoder addRect {*}[lrange $tokens [expr {$i + 2}] [expr {$i + 5}]]
-        incr i 6
-      } elseif {$token in {VIRTUAL MASK TAPER TAPERRULE STYLE}} {
-        error "eco: the routed DEF has $token in net $name, which the ECO does not copy"
-      } else {
-        set via [$tech findVia $token]
-        if {$via ne "NULL"} {
-          $encoder addTechVia $via
-        } else {
-          set via [$block findVia $token]
-          if {$via eq "NULL"} {
-            error "eco: via $token of net $name is in neither the technology nor the block"
-          }
-          $encoder addVia $via
-        }
-      }
-    }
-    $encoder end
-  }
-}
-
 # Returns the pins that the router found without an access point, or nothing once the nets are
 # routed without violations and their wiring is encoded here.
 proc route_held {names attempt route_dir} {
@@ -529,36 +433,12 @@ proc route_held {names attempt route_dir} {
       puts "eco_route ($attempt): $line"
     }
   }
-  if {$failed} {
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {[llength $pins]} {
-      set found {}
-      foreach {match pin} $pins {
-        lappend found $pin
-      }
-      return $found
-    }
-    error "eco: the scratch route stopped (see $log)"
-  }
-  set counts [regexp -all -inline {Number of violations = (\d+)} $output]
-  if {![llength $counts]} {
-    error "eco: the scratch route's log gives no count of violations"
-  }
-  set left [lindex $counts end]
-  if {$left != 0} {
-    error "eco: detailed routing ended with $left violations"
+  set pins [route_verdict $output $failed]
+  if {[llength $pins]} {
+    return $pins
   }
   encode_routed_def $route_dir/routed_$attempt.def $names
-  set handle [open $route_dir/shapes_$attempt.txt]
-  foreach line [split [string trim [read $handle]] "\n"] {
-    set name [lindex $line 0]
-    set copied [wire_summary [[$block findNet $name] getWire]]
-    if {$copied ne [lrange $line 1 end]} {
-      close $handle
-      error "eco: net $name has segments, vias and area $copied here and [lrange $line 1 end] in the scratch route"
-    }
-  }
-  close $handle
+  check_copied $route_dir/shapes_$attempt.txt
   puts "eco: [llength $names] nets rerouted with no violations, and their wiring copied"
   return {}
 }

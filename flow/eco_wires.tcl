@@ -1,6 +1,9 @@
+# The ECO's reroute in a scratch session, its verdict and the copy of its wiring (flow/eco.tcl,
+# flow/eco_route.tcl); tests/cases/eco_copy.tcl runs these procedures on good and bad inputs.
+
 # A wire's shapes in short, for the ECO and its scratch route to compare a net's wiring after it
-# is copied from one database to the other: segments, vias, and the sum of the segments' areas
-# in dbu squared.
+# is copied from one database to the other: segments, vias, the sum of the segments' areas in dbu
+# squared, and patches.
 proc wire_summary {wire} {
   set itr [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
@@ -21,5 +24,169 @@ proc wire_summary {wire} {
       }
     }
   }
-  return [list $segments $vias $area]
+  # The path iterator gives no patches, so the decoder counts them.
+  set decoder [odb::new_dbWireDecoder]
+  set rects 0
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_RECT} {
+      incr rects
+    }
+  }
+  return [list $segments $vias $area $rects]
+}
+
+# The scratch route's verdict from its log: the pins without an access point when the router
+# stopped on DRT-1231, nothing when it ended with no violations, and an error otherwise. A log
+# that gives no count of violations is an error.
+proc route_verdict {output failed} {
+  if {$failed} {
+    set pins {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+      lappend pins $pin
+    }
+    if {[llength $pins]} {
+      return $pins
+    }
+    error "eco: the scratch route stopped"
+  }
+  set counts [regexp -all -inline {Number of violations = (\d+)} $output]
+  if {![llength $counts]} {
+    error "eco: the scratch route's log gives no count of violations"
+  }
+  set left [lindex $counts end]
+  if {$left != 0} {
+    error "eco: detailed routing ended with $left violations"
+  }
+  return {}
+}
+
+# Each step of the DEF's regular wiring, encoded as the DEF reader does.
+proc encode_routed_def {file names} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set handle [open $file]
+  set in_nets 0
+  set statements [dict create]
+  set statement ""
+  while {[gets $handle line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [regexp {^NETS } $line]
+      continue
+    }
+    if {[regexp {^END NETS} $line]} break
+    append statement " " $line
+    if {[regexp {;\s*$} $line]} {
+      set tokens [regexp -all -inline {\S+} $statement]
+      set statement ""
+      if {[lindex $tokens 0] ne "-"} {
+        close $handle
+        error "eco: unparsed statement in the routed DEF: [lrange $tokens 0 3]"
+      }
+      dict set statements [lindex $tokens 1] $tokens
+    }
+  }
+  close $handle
+  set encoder [odb::new_dbWireEncoder]
+  foreach name $names {
+    if {![dict exists $statements $name]} {
+      error "eco: net $name is not in the routed DEF"
+    }
+    set tokens [dict get $statements $name]
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    $encoder begin $wire
+    set mode attribute
+    set type ROUTED
+    set x 0
+    set y 0
+    set count [llength $tokens]
+    for {set i 2} {$i < $count} {incr i} {
+      set token [lindex $tokens $i]
+      if {$token eq ";"} {
+        break
+      } elseif {$token eq "+"} {
+        incr i
+        set keyword [lindex $tokens $i]
+        if {$keyword in {ROUTED FIXED COVER NOSHIELD}} {
+          set mode route
+          set type $keyword
+          incr i
+          $encoder newPath [$tech findLayer [lindex $tokens $i]] $type
+        } else {
+          set mode attribute
+        }
+      } elseif {$mode eq "attribute"} {
+        continue
+      } elseif {$token eq "NEW"} {
+        incr i
+        $encoder newPath [$tech findLayer [lindex $tokens $i]] $type
+      } elseif {$token eq "("} {
+        set values {}
+        for {incr i} {[lindex $tokens $i] ne ")"} {incr i} {
+          lappend values [lindex $tokens $i]
+        }
+        if {[lindex $values 0] ne "*"} {
+          set x [lindex $values 0]
+        }
+        if {[lindex $values 1] ne "*"} {
+          set y [lindex $values 1]
+        }
+        if {[llength $values] == 2} {
+          $encoder addPoint $x $y
+        } elseif {[llength $values] == 3} {
+          $encoder addPoint $x $y [lindex $values 2]
+        } else {
+          error "eco: unparsed point ( $values ) of net $name"
+        }
+      } elseif {$token eq "RECT"} {
+        if {[lindex $tokens [expr {$i + 1}]] ne "(" || [lindex $tokens [expr {$i + 6}]] ne ")"} {
+          error "eco: unparsed RECT of net $name"
+        }
+        $encoder addRect {*}[lrange $tokens [expr {$i + 2}] [expr {$i + 5}]]
+        incr i 6
+      } elseif {$token in {VIRTUAL MASK TAPER TAPERRULE STYLE}} {
+        error "eco: the routed DEF has $token in net $name, which the ECO does not copy"
+      } else {
+        set via [$tech findVia $token]
+        if {$via ne "NULL"} {
+          $encoder addTechVia $via
+        } else {
+          set via [$block findVia $token]
+          if {$via eq "NULL"} {
+            error "eco: via $token of net $name is in neither the technology nor the block"
+          }
+          $encoder addVia $via
+        }
+      }
+    }
+    $encoder end
+  }
+}
+
+# Each net named in the scratch route's file of shapes must have the same shapes here.
+proc check_copied {shapes_file} {
+  set block [ord::get_db_block]
+  set handle [open $shapes_file]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach line $lines {
+    set name [lindex $line 0]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "eco: net $name has no wire after the copy"
+    }
+    set copied [wire_summary [$net getWire]]
+    if {$copied ne [lrange $line 1 end]} {
+      error "eco: net $name has segments, vias, area and patches $copied here and [lrange $line 1 end] in the scratch route"
+    }
+  }
+  return [llength $lines]
 }

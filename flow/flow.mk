@@ -41,7 +41,7 @@ ECO_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl eco_extract.tcl eco.tcl
   clock_nets.tcl port_registers.tcl) \
   $(PCU_ROOT)/constraints/pcu.sdc
 
-.PHONY: synth floorplan place cts route eco finish check-floorplan check-floorplan-test flow-clean FORCE
+.PHONY: synth floorplan place cts route eco finish check-floorplan check-floorplan-test eco-copy-test flow-clean FORCE
 FORCE:
 
 synth: $(FLOW_WORK)/constraints.done
@@ -147,6 +147,13 @@ $(FLOW_WORK)/finish.done: $(FLOW_WORK)/eco.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	@touch $@
+
+# The ECO's copy of rerouted wiring and its reading of the router's log, on good and bad inputs:
+# the copy must fail without a via or a patch, and the verdict on a route with violations.
+eco-copy-test:
+	@mkdir -p $(FLOW_BUILD)/eco-copy
+	ECO_COPY_WORK=$(FLOW_BUILD)/eco-copy PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -exit $(PCU_ROOT)/tests/cases/eco_copy.tcl
 
 check-floorplan: $(FLOW_WORK)/place.done
 	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_6_check_floorplan \

@@ -9,5 +9,6 @@ step bench make --no-print-directory bench-check
 step place make --no-print-directory place
 step floorplan-check-fails-on-bad-input make --no-print-directory check-floorplan-test
 step early make --no-print-directory early-check
+step eco-copy-fails-on-bad-input make --no-print-directory eco-copy-test
 
 summary

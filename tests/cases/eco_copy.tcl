@@ -1,0 +1,99 @@
+# The ECO's copy of rerouted wiring and its reading of the scratch route's log, on good and bad
+# inputs: run by make eco-copy-test with openroad -no_init -exit.
+#
+# A two-cell design with one routed net is read from DEF. Its wiring is encoded again from the
+# same DEF and must have the same shapes; from a DEF with one via left out, or with a net that the
+# DEF does not have, the copy must fail. Route logs that end with violations, give no count, or
+# stop without a pin to blame must fail the verdict.
+
+source [file join [file dirname [file normalize [info script]]] .. .. flow eco_wires.tcl]
+
+set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
+set work $::env(ECO_COPY_WORK)
+file mkdir $work
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+set good {VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN eco_copy ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10000 10000 ) ;
+COMPONENTS 2 ;
+    - u_a BUFx2_ASAP7_75t_L + PLACED ( 1080 1080 ) N ;
+    - u_b BUFx2_ASAP7_75t_L + PLACED ( 5400 1080 ) N ;
+END COMPONENTS
+NETS 1 ;
+    - n1 ( u_a Y ) ( u_b A ) + USE SIGNAL
+      + ROUTED M2 ( 1400 1215 ) ( 5500 * )
+      NEW M1 ( 1400 1215 ) VIA12
+      NEW M2 ( 5500 1215 ) VIA23
+      NEW M3 ( 5500 1215 ) ( * 2000 40 )
+      NEW M2 ( 3000 1215 ) RECT ( -50 -9 50 9 ) ;
+END NETS
+END DESIGN
+}
+
+proc write_file {path text} {
+  set handle [open $path w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+write_file $work/good.def $good
+write_file $work/no_via.def [string map {" VIA23" ""} $good]
+write_file $work/no_patch.def [string map {" RECT ( -50 -9 50 9 )" ""} $good]
+write_file $work/virtual.def [string map {"( * 2000 40 )" "VIRTUAL ( 5500 2000 )"} $good]
+read_def $work/good.def
+set block [ord::get_db_block]
+set net [$block findNet n1]
+set shapes [wire_summary [$net getWire]]
+write_file $work/shapes.txt "[list n1 {*}$shapes]\n"
+puts "eco-copy: n1 read from DEF has segments, vias, area and patches $shapes"
+
+set failures 0
+proc expect {name should_pass script} {
+  set failed [catch {uplevel 1 $script} result]
+  if {$failed == !$should_pass} {
+    puts "eco-copy: $name: [expr {$should_pass ? "passed" : "failed"}], as it must ($result)"
+  } else {
+    puts "eco-copy: $name: [expr {$should_pass ? "failed" : "passed"}], which it must not ($result)"
+    incr ::failures
+  }
+}
+
+proc copy_from {def} {
+  set net [[ord::get_db_block] findNet n1]
+  odb::dbWire_destroy [$net getWire]
+  encode_routed_def $def {n1}
+  check_copied $::work/shapes.txt
+}
+
+expect "copy of the same wiring" 1 {copy_from $work/good.def}
+expect "copy with one via left out" 0 {copy_from $work/no_via.def}
+expect "copy with the patch left out" 0 {copy_from $work/no_patch.def}
+expect "copy with a virtual wire" 0 {copy_from $work/virtual.def}
+expect "copy of a net not in the DEF" 0 {encode_routed_def $work/good.def {n2}}
+expect "route with no violations" 1 {
+  if {[llength [route_verdict "\[INFO DRT-0199\]   Number of violations = 25.\n\[INFO DRT-0199\]   Number of violations = 0." 0]]} {
+    error "pins returned"
+  }
+}
+expect "route that ends with violations" 0 {
+  route_verdict "Number of violations = 0.\nNumber of violations = 15." 0
+}
+expect "route log without a count" 0 {route_verdict "\[INFO DRT-0198\] Complete detail routing." 0}
+expect "route stopped without a pin" 0 {route_verdict "Signal 11 received" 1}
+expect "route stopped on a pin without access" 1 {
+  set pins [route_verdict "\[ERROR DRT-1231\] Pin u_a/A does not have access point" 1]
+  if {$pins ne {u_a/A}} {
+    error "pins $pins"
+  }
+}
+
+if {$failures} {
+  puts "eco-copy: $failures cases did not behave"
+  exit 1
+}
+puts "eco-copy: every case behaved"
