@@ -283,46 +283,33 @@ proc nets_over {boxes bin} {
       }
     }
   }
-  set itr [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
   set names {}
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net isSpecial]} continue
     set hit 0
-    $itr begin $wire
-    while {!$hit && [$itr getNextPath $path]} {
-      while {!$hit && [$itr getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set level [[$via getBottomLayer] getRoutingLevel]
-        } else {
-          set level [[$shape getTechLayer] getRoutingLevel]
-        }
-        if {$level > 2} continue
-        set shape [$shape getBox]
-        set sx_low [$shape xMin]
-        set sy_low [$shape yMin]
-        set sx_high [$shape xMax]
-        set sy_high [$shape yMax]
-        for {set bin_x [expr {$sx_low / $bin}]} {!$hit && $bin_x <= $sx_high / $bin} {incr bin_x} {
-          for {set bin_y [expr {$sy_low / $bin}]} {!$hit && $bin_y <= $sy_high / $bin} {incr bin_y} {
-            if {![dict exists $box_bins $bin_x,$bin_y]} continue
-            foreach box [dict get $box_bins $bin_x,$bin_y] {
-              lassign $box x_low y_low x_high y_high
-              if {$sx_high >= $x_low && $sx_low <= $x_high && $sy_high >= $y_low && $sy_low <= $y_high} {
-                set hit 1
-                break
-              }
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y sx_low sy_low sx_high sy_high
+        set level [[$via getBottomLayer] getRoutingLevel]
+      } else {
+        lassign $shape kind layer sx_low sy_low sx_high sy_high
+        set level [$layer getRoutingLevel]
+      }
+      if {$level > 2} continue
+      for {set bin_x [expr {$sx_low / $bin}]} {!$hit && $bin_x <= $sx_high / $bin} {incr bin_x} {
+        for {set bin_y [expr {$sy_low / $bin}]} {!$hit && $bin_y <= $sy_high / $bin} {incr bin_y} {
+          if {![dict exists $box_bins $bin_x,$bin_y]} continue
+          foreach box [dict get $box_bins $bin_x,$bin_y] {
+            lassign $box x_low y_low x_high y_high
+            if {$sx_high >= $x_low && $sx_low <= $x_high && $sy_high >= $y_low && $sy_low <= $y_high} {
+              set hit 1
+              break
             }
           }
         }
       }
+      if {$hit} break
     }
     if {$hit} {
       lappend names [$net getName]

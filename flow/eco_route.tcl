@@ -37,35 +37,58 @@ foreach name [split [string trim [read $handle]] "\n"] {
 }
 close $handle
 
+# patches
+# The path iterator gives no patches, so those of the held nets are read from the DEF, where each
+# follows the layer and the point that it is drawn from.
+set patches [dict create]
+set handle [open $::env(ECO_ROUTE_DEF)]
+set in_nets 0
+set name ""
+while {[gets $handle line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [regexp {^NETS } $line]
+    continue
+  }
+  if {[regexp {^END NETS} $line]} break
+  regexp {^\s*- (\S+)} $line match name
+  if {[string first RECT $line] < 0} continue
+  set number {(-?\d+)}
+  if {![regexp "(?:ROUTED|FIXED|COVER|NEW) (\\S+) \\( ${number} ${number}(?: -?\\d+)? \\) RECT \\( ${number} ${number} ${number} ${number} \\)" \
+        $line match layer x y x_1 y_1 x_2 y_2]} {
+    close $handle
+    error "eco_route: unparsed patch of net $name: $line"
+  }
+  dict lappend patches $name [list $layer [expr {$x + $x_1}] [expr {$y + $y_1}] [expr {$x + $x_2}] [expr {$y + $y_2}]]
+}
+close $handle
+
 # held nets
-set itr [odb::new_dbWirePathItr]
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
+set tech [[ord::get_db] getTech]
 set held 0
 set segments 0
 set vias 0
+set patch_count 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $route_nets [$net getName]]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set swire [odb::dbSWire_create $net ROUTED]
-    $itr begin $wire
-    while {[$itr getNextPath $path]} {
-      while {[$itr getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          lassign [$shape getViaXY] x y
-          odb::dbSBox_create $swire $via $x $y NONE
-          incr vias
-        } else {
-          set box [$shape getBox]
-          odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-          incr segments
-        }
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+        incr vias
+      } else {
+        lassign $shape kind layer x_low y_low x_high y_high
+        odb::dbSBox_create $swire $layer $x_low $y_low $x_high $y_high NONE
+        incr segments
+      }
+    }
+    if {[dict exists $patches [$net getName]]} {
+      foreach patch [dict get $patches [$net getName]] {
+        lassign $patch layer x_low y_low x_high y_high
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x_low $y_low $x_high $y_high NONE
+        incr patch_count
       }
     }
     odb::dbWire_destroy $wire
@@ -74,7 +97,8 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "eco_route: [dict size $route_nets] nets to route; $held nets held as $segments segments and $vias vias"
+puts "eco_route: [dict size $route_nets] nets to route; $held nets held as $segments segments, $vias vias and\
+  $patch_count patches"
 
 read_guides $::env(ECO_ROUTE_GUIDES)
 set_thread_count $::env(ECO_ROUTE_THREADS)

@@ -1,29 +1,51 @@
 # The ECO's reroute in a scratch session, its verdict and the copy of its wiring (flow/eco.tcl,
 # flow/eco_route.tcl); tests/cases/eco_copy.tcl runs these procedures on good and bad inputs.
 
+# A wire's shapes: {via VIA x y x_low y_low x_high y_high} for each via, VIA a technology or block
+# via, and {segment LAYER x_low y_low x_high y_high} for each segment. Patches are not among them.
+set ::wire_path_itr [odb::new_dbWirePathItr]
+set ::wire_path [odb::new_dbWirePath]
+set ::wire_path_shape [odb::new_dbWirePathShape]
+
+proc wire_shapes {wire} {
+  set shapes {}
+  $::wire_path_itr begin $wire
+  while {[$::wire_path_itr getNextPath $::wire_path]} {
+    while {[$::wire_path_itr getNextShape $::wire_path_shape]} {
+      set shape [$::wire_path_shape cget -shape]
+      set box [$shape getBox]
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via $via {*}[$shape getViaXY] {*}$corners]
+      } else {
+        lappend shapes [list segment [$shape getTechLayer] {*}$corners]
+      }
+    }
+  }
+  return $shapes
+}
+
 # A wire's shapes in short, for the ECO and its scratch route to compare a net's wiring after it
 # is copied from one database to the other: segments, vias, the sum of the segments' areas in dbu
 # squared, and patches.
 proc wire_summary {wire} {
-  set itr [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
   set segments 0
   set vias 0
   set area 0
-  $itr begin $wire
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        incr vias
-      } else {
-        set box [$shape getBox]
-        incr segments
-        incr area [expr {wide([$box dx]) * [$box dy]}]
-      }
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      incr vias
+    } else {
+      lassign $shape kind layer x_low y_low x_high y_high
+      incr segments
+      incr area [expr {wide($x_high - $x_low) * ($y_high - $y_low)}]
     }
   }
+
   # The path iterator gives no patches, so the decoder counts them.
   set decoder [odb::new_dbWireDecoder]
   set rects 0
@@ -33,6 +55,7 @@ proc wire_summary {wire} {
       incr rects
     }
   }
+  odb::delete_dbWireDecoder $decoder
   return [list $segments $vias $area $rects]
 }
 
