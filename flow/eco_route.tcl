@@ -37,30 +37,7 @@ foreach name [split [string trim [read $handle]] "\n"] {
 }
 close $handle
 
-# patches
-# The path iterator gives no patches, so those of the held nets are read from the DEF, where each
-# follows the layer and the point that it is drawn from.
-set patches [dict create]
-set handle [open $::env(ECO_ROUTE_DEF)]
-set in_nets 0
-set name ""
-while {[gets $handle line] >= 0} {
-  if {!$in_nets} {
-    set in_nets [regexp {^NETS } $line]
-    continue
-  }
-  if {[regexp {^END NETS} $line]} break
-  regexp {^\s*- (\S+)} $line match name
-  if {[string first RECT $line] < 0} continue
-  set number {(-?\d+)}
-  if {![regexp "(?:ROUTED|FIXED|COVER|NEW) (\\S+) \\( ${number} ${number}(?: -?\\d+)? \\) RECT \\( ${number} ${number} ${number} ${number} \\)" \
-        $line match layer x y x_1 y_1 x_2 y_2]} {
-    close $handle
-    error "eco_route: unparsed patch of net $name: $line"
-  }
-  dict lappend patches $name [list $layer [expr {$x + $x_1}] [expr {$y + $y_1}] [expr {$x + $x_2}] [expr {$y + $y_2}]]
-}
-close $handle
+set patches [def_patches $::env(ECO_ROUTE_DEF)]
 
 # held nets
 set tech [[ord::get_db] getTech]

@@ -84,6 +84,35 @@ proc route_verdict {output failed} {
   return {}
 }
 
+# Patches of a DEF's regular wiring, by net: {LAYER x_low y_low x_high y_high} each. The path
+# iterator gives no patches, so the scratch route reads those of the held nets from its DEF, where
+# each follows the layer and the point that it is drawn from. A net with a non-default rule has
+# TAPER or TAPERRULE on its paths at the other widths.
+proc def_patches {file} {
+  set number {(-?\d+)}
+  set pattern "(?:ROUTED|FIXED|COVER|NEW) (\\S+)(?: TAPER| TAPERRULE \\S+| STYLE \\d+)* +\\( ${number} ${number}(?: -?\\d+)? \\) RECT \\( ${number} ${number} ${number} ${number} \\)"
+  set patches [dict create]
+  set handle [open $file]
+  set in_nets 0
+  set name ""
+  while {[gets $handle line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [regexp {^NETS } $line]
+      continue
+    }
+    if {[regexp {^END NETS} $line]} break
+    regexp {^\s*- (\S+)} $line match name
+    if {[string first RECT $line] < 0} continue
+    if {![regexp $pattern $line match layer x y x_1 y_1 x_2 y_2]} {
+      close $handle
+      error "eco: unparsed patch of net $name: [string trim $line]"
+    }
+    dict lappend patches $name [list $layer [expr {$x + $x_1}] [expr {$y + $y_1}] [expr {$x + $x_2}] [expr {$y + $y_2}]]
+  }
+  close $handle
+  return $patches
+}
+
 # Each step of the DEF's regular wiring, encoded as the DEF reader does.
 proc encode_routed_def {file names} {
   set block [ord::get_db_block]
@@ -175,7 +204,9 @@ proc encode_routed_def {file names} {
         }
         $encoder addRect {*}[lrange $tokens [expr {$i + 2}] [expr {$i + 5}]]
         incr i 6
-      } elseif {$token in {VIRTUAL MASK TAPER TAPERRULE STYLE}} {
+      } elseif {$token eq "TAPER"} {
+        continue
+      } elseif {$token in {VIRTUAL MASK TAPERRULE STYLE}} {
         error "eco: the routed DEF has $token in net $name, which the ECO does not copy"
       } else {
         set via [$tech findVia $token]

@@ -30,7 +30,8 @@ NETS 1 ;
       NEW M1 ( 1400 1215 ) VIA12
       NEW M2 ( 5500 1215 ) VIA23
       NEW M3 ( 5500 1215 ) ( * 2000 40 )
-      NEW M2 ( 3000 1215 ) RECT ( -50 -9 50 9 ) ;
+      NEW M2 ( 3000 1215 ) RECT ( -50 -9 50 9 )
+      NEW M3 TAPER ( 5500 1500 ) RECT ( -9 -20 9 20 ) ;
 END NETS
 END DESIGN
 }
@@ -44,6 +45,7 @@ proc write_file {path text} {
 write_file $work/good.def $good
 write_file $work/no_via.def [string map {" VIA23" ""} $good]
 write_file $work/no_patch.def [string map {" RECT ( -50 -9 50 9 )" ""} $good]
+write_file $work/masked_patch.def [string map {"RECT ( -50" "RECT MASK 1 ( -50"} $good]
 write_file $work/virtual.def [string map {"( * 2000 40 )" "VIRTUAL ( 5500 2000 )"} $good]
 read_def $work/good.def
 set block [ord::get_db_block]
@@ -75,6 +77,13 @@ expect "copy with one via left out" 0 {copy_from $work/no_via.def}
 expect "copy with the patch left out" 0 {copy_from $work/no_patch.def}
 expect "copy with a virtual wire" 0 {copy_from $work/virtual.def}
 expect "copy of a net not in the DEF" 0 {encode_routed_def $work/good.def {n2}}
+expect "patches read from the DEF" 1 {
+  set patches [def_patches $work/good.def]
+  if {[dict get $patches n1] ne {{M2 2950 1206 3050 1224} {M3 5491 1480 5509 1520}}} {
+    error "patches [dict get $patches n1]"
+  }
+}
+expect "patch with a mask" 0 {def_patches $work/masked_patch.def}
 expect "route with no violations" 1 {
   if {[llength [route_verdict "\[INFO DRT-0199\]   Number of violations = 25.\n\[INFO DRT-0199\]   Number of violations = 0." 0]]} {
     error "pins returned"
