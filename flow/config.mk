@@ -92,3 +92,6 @@ export ECO_CLOCK_SLEW_PS = 60
 # The ECO repairs only what misses, so that it changes as few nets as it can.
 export ECO_SETUP_MARGIN  = 0
 export ECO_HOLD_MARGIN   = 5
+# Branches whose latest clk register is later than this at SS are moved to an earlier point of
+# their tree, 5.5 ps under the project's insertion bound of 355.5 ps.
+export ECO_INSERTION_LIMIT_PS = 350

@@ -220,9 +220,11 @@ if {$changed_count == 0} {
 # nets beside each new, moved or resized cell
 # A new or moved cell can take the access of a neighbour's pin, or land under another net's
 # wires, and the reroute below holds every net that it does not route. So the nets of the cells
-# within 1 um of each such cell, and the nets whose wires on M1 and M2 come within 0.1 um of it,
-# are rerouted as well.
+# within 0.2 um of each such cell, and the nets whose wires on M1 and M2 come within 0.1 um of it,
+# are rerouted as well. Around a pin that the router finds without access, the nets of the cells
+# within 1 um are. With 1 um around each cell, 60 hold buffers brought 1,204 nets beside them.
 set bin [ord::microns_to_dbu 5.0]
+set beside [ord::microns_to_dbu 0.2]
 set margin [ord::microns_to_dbu 1.0]
 set spacing [ord::microns_to_dbu 0.1]
 
@@ -324,7 +326,7 @@ set boxes {}
 dict for {name place} [cell_places] {
   if {[dict exists $before_places $name] && [dict get $before_places $name] eq $place} continue
   set box [[$block findInst $name] getBBox]
-  lappend near {*}[insts_near $bins $bin $margin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend near {*}[insts_near $bins $bin $beside [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   lappend boxes [list [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
     [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
 }

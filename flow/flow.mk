@@ -124,7 +124,9 @@ $(FLOW_RESULTS)/5_3_route_unfixed.odb: $(FLOW_WORK)/route.done
 # routed ECO: clock leaf splits, slew and timing repair on extracted parasitics, reroute
 # In run 12 the ECO's reroute took 12 minutes a pass over the whole die and had not converged after
 # 55 minutes. An ECO that runs past ECO_TIME_LIMIT is stopped, and the router's layout goes on.
-ECO_TIME_LIMIT ?= 50m
+# With branches moved for the insertion bound, the ECO adds hold buffers and reroutes some hundreds of
+# nets in its scratch session, which takes longer than the 4 nets of run 14.
+ECO_TIME_LIMIT ?= 75m
 $(FLOW_WORK)/eco.done: $(FLOW_RESULTS)/5_3_route_unfixed.odb $(FLOW_WORK)/stamps/eco
 	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	@# When the ECO stops, or runs past ECO_TIME_LIMIT, the router's layout goes on unchanged, and
