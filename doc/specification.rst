@@ -543,3 +543,14 @@ of clock to output and 16 to 30 ps of setup (the scan flop's), so about 730 ps r
 stage at the SS corner. A fakeram read
 costs 218 ps in its typical view, 240 ps with the 10% derate, so read data goes straight into flops. ``rast_ready``
 arrives 400 ps into the cycle and drives only the output-stage control and the bank read enables.
+
+What the routed layout still misses is repaired by an ECO on its extracted parasitics (``make eco``): port-register
+gates moved towards the mean clock arrival, long clock leaves split, then slew, setup and, where it misses, hold
+repair. We reroute only the nets that it changed, the nets of the cells within 1 um of a new or moved cell, and
+the nets whose M1 or M2 wires pass over one. The router runs in a scratch session on the patched layout written
+as DEF, in which every other net is held as fixed special wiring with its vias and patches, so it can move
+nothing else. Their wiring is then copied back and compared shape by shape. Against held wiring the router keeps
+its spacing but not its corner-spacing rule (run 14), so the router's checker then runs over each rerouted net's
+extent with every net regular, and the held net of each violation is rerouted as well. In the ECO's own session
+the router reworked untouched nets over the whole die, about 12 minutes a pass, and ended runs 12 and 13 with
+violations. Its setup repair aims 8 ps over zero, since a rerouted net's extracted delay can exceed its estimate.

@@ -89,9 +89,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(PCU_ROOT)/flow/global_route.tcl
 # The ECO also loads the typical corner, at which clock-pin slew is judged.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ECO_CLOCK_SLEW_PS = 60
-# The ECO repairs only what misses, so that it changes as few nets as it can.
-export ECO_SETUP_MARGIN  = 0
+# The ECO repairs only what misses, so that it changes as few nets as it can. Its setup repair
+# aims 8 ps over zero, since a rerouted net's extracted delay can exceed its estimate: in run 14
+# a pin swap that the ECO read at +0.1 ps was -4.7 ps at sign-off.
+export ECO_SETUP_MARGIN  = 8
 export ECO_HOLD_MARGIN   = 5
 # Branches whose latest clk register is later than this at SS are moved to an earlier point of
-# their tree, 5.5 ps under the project's insertion bound of 355.5 ps.
-export ECO_INSERTION_LIMIT_PS = 350
+# their tree. Left empty, none is moved: on run 13's layout a limit of 350 ps moved 23 branches and
+# brought 60 hold buffers and a reroute of 1,234 nets, which the sign-off run could not take yet.
+export ECO_INSERTION_LIMIT_PS =

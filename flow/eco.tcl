@@ -429,19 +429,74 @@ proc route_held {names attempt route_dir} {
   encode_routed_def $route_dir/routed_$attempt.def $names
   check_copied $route_dir/shapes_$attempt.txt
   puts "eco: [llength $names] nets rerouted with no violations, and their wiring copied"
-  return {}
+  return [check_rerouted $names $attempt $route_dir]
+}
+
+# The router's checker over each rerouted net's extent, with every net regular: returns the other
+# nets of each violation that a rerouted net is part of, with the rerouted net's name first.
+proc check_rerouted {names attempt route_dir} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu 0.5]
+  set handle [open $route_dir/boxes_$attempt.txt w]
+  foreach name $names {
+    set shapes [wire_shapes [[$block findNet $name] getWire]]
+    set x_low {}
+    foreach shape $shapes {
+      lassign [lrange $shape end-3 end] shape_x_low shape_y_low shape_x_high shape_y_high
+      if {$x_low eq ""} {
+        lassign [list $shape_x_low $shape_y_low $shape_x_high $shape_y_high] x_low y_low x_high y_high
+      }
+      set x_low [expr {min($x_low, $shape_x_low)}]
+      set y_low [expr {min($y_low, $shape_y_low)}]
+      set x_high [expr {max($x_high, $shape_x_high)}]
+      set y_high [expr {max($y_high, $shape_y_high)}]
+    }
+    if {$x_low ne ""} {
+      puts $handle [list [expr {$x_low - $margin}] [expr {$y_low - $margin}] [expr {$x_high + $margin}] \
+        [expr {$y_high + $margin}]]
+    }
+  }
+  close $handle
+  write_def $route_dir/checked_$attempt.def
+  set ::env(ECO_CHECK_DEF) $route_dir/checked_$attempt.def
+  set ::env(ECO_CHECK_BOXES) $route_dir/boxes_$attempt.txt
+  set ::env(ECO_CHECK_REPORT) $::env(REPORTS_DIR)/5_5_eco_check_$attempt.rpt
+  set log $::env(LOG_DIR)/5_5_eco_check_$attempt.log
+  if {[catch {exec $::env(OPENROAD_EXE) -no_init -exit $::eco_dir/eco_check.tcl >& $log}]} {
+    error "eco: the check of the rerouted nets stopped (see $log)"
+  }
+  set handle [open $log]
+  set output [read $handle]
+  close $handle
+  if {![regexp {eco_check: (\d+) boxes checked} $output match count]} {
+    error "eco: the check of the rerouted nets did not finish (see $log)"
+  }
+  set others [rerouted_violations $::env(ECO_CHECK_REPORT) $names]
+  puts "eco: the check found [llength $others] violations at the rerouted nets"
+  return $others
 }
 
 proc reroute {names route_dir bins bin margin} {
   for {set attempt 1} {1} {incr attempt} {
     puts "eco: [drop_rules $names] of the nets to reroute no longer carry a non-default rule"
-    set pins [route_held $names $attempt $route_dir]
-    if {![llength $pins]} {
+    set found [route_held $names $attempt $route_dir]
+    if {![llength $found]} {
       return $names
     }
-    if {$attempt == 3} {
-      error "eco: pins without access point after three attempts: $pins"
+    if {$attempt == 5} {
+      error "eco: violations or pins without access point left after five attempts: $found"
     }
+    if {[lindex $found 0] eq "violations"} {
+      # The other net of each violation is rerouted too, so that the router sees both.
+      set more [lsort -unique [lrange $found 1 end]]
+      puts "eco: [llength $more] nets beside violations at the rerouted nets are rerouted as well"
+      foreach name $more {
+        destroy_wire $name
+      }
+      set names [lsort -unique [concat $names $more]]
+      continue
+    }
+    set pins $found
     # The nets of the cells around a pin without access are rerouted too.
     set near {}
     foreach pin $pins {

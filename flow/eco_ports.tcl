@@ -184,7 +184,10 @@ rebalance_port_registers clk 30.0 [ord::microns_to_dbu 60.0] 0
 # The project's clock tree figure bounds the insertion at SS at 355.5 ps over every clk register.
 # Run 13's latest registers were 19 free groups behind two stand-in BUFx4f at 356 to 363 ps, so a
 # branch over 350 ps is moved, which leaves 5.5 ps for the difference between this estimate and
-# extraction.
-advance_late_branches $::env(ECO_INSERTION_LIMIT_PS) [ord::microns_to_dbu 80.0]
-# Their nets are not estimated here: est::estimate_parasitic_net stopped the ECO with a
-# segmentation fault in computeAverageCutResistance on them (a study on run 13's layout).
+# extraction. Their nets are not estimated again here: est::estimate_parasitic_net stopped the
+# ECO with a segmentation fault in computeAverageCutResistance on them (a study on run 13's layout).
+if {$::env(ECO_INSERTION_LIMIT_PS) ne ""} {
+  advance_late_branches $::env(ECO_INSERTION_LIMIT_PS) [ord::microns_to_dbu 80.0]
+} else {
+  puts "eco_late: no insertion limit is set, so no branch is moved"
+}

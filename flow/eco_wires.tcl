@@ -244,3 +244,37 @@ proc check_copied {shapes_file} {
   }
   return [llength $lines]
 }
+
+# The other nets of the violations in a checker's report that a rerouted net is part of, as
+# {violations NET ...}, or nothing. A violation between two rerouted nets, or with a supply net or
+# anything but a net, is an error, since no further reroute can clear it.
+proc rerouted_violations {report names} {
+  set rerouted [dict create]
+  foreach name $names {
+    dict set rerouted $name 1
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set others {}
+  foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    set nets {}
+    foreach {net_match net} [regexp -all -inline {net:(\S+)} $sources] {
+      lappend nets $net
+    }
+    # Markers of one net alone stand in the router's own layout too, and sign-off does not
+    # count them.
+    if {[llength [lsort -unique $nets]] < 2} continue
+    set ours [lmap net $nets {expr {[dict exists $rerouted $net] ? $net : [continue]}}]
+    if {![llength $ours]} continue
+    set theirs [lmap net $nets {expr {[dict exists $rerouted $net] ? [continue] : $net}}]
+    if {![llength $theirs] || [llength [lsearch -all -inline -regexp $theirs {^(VDD|VSS)$}]]} {
+      error "eco: a violation at a rerouted net that rerouting another signal net cannot clear:$sources"
+    }
+    lappend others {*}$theirs
+  }
+  if {![llength $others]} {
+    return {}
+  }
+  return [list violations {*}[lsort -unique $others]]
+}

@@ -37,7 +37,8 @@ PLACE_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl supply_check.tcl scan
 CTS_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl clock_tree.tcl post_cts.tcl clock_nets.tcl port_registers.tcl \
   scan_reorder.tcl)
 ROUTE_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl global_route.tcl)
-ECO_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl eco_extract.tcl eco.tcl eco_route.tcl eco_wires.tcl eco_ports.tcl \
+ECO_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl eco_extract.tcl eco.tcl eco_route.tcl eco_check.tcl eco_wires.tcl \
+  eco_ports.tcl \
   clock_nets.tcl port_registers.tcl) \
   $(PCU_ROOT)/constraints/pcu.sdc
 

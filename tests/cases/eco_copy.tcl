@@ -4,7 +4,8 @@
 # A two-cell design with one routed net is read from DEF. Its wiring is encoded again from the
 # same DEF and must have the same shapes; from a DEF with one via left out, or with a net that the
 # DEF does not have, the copy must fail. Route logs that end with violations, give no count, or
-# stop without a pin to blame must fail the verdict.
+# stop without a pin to blame must fail the verdict, and a checker's violation between a rerouted
+# net and a supply must fail the check.
 
 source [file join [file dirname [file normalize [info script]]] .. .. flow eco_wires.tcl]
 
@@ -84,6 +85,27 @@ expect "patches read from the DEF" 1 {
   }
 }
 expect "patch with a mask" 0 {def_patches $work/masked_patch.def}
+write_file $work/check.rpt {violation type: Corner Spacing
+	srcs: net:n1 net:held_a
+	bbox = (57.8800, 23.9220) - (57.8830, 23.9400) on Layer M2
+violation type: Lef58EolKeepOut
+	srcs: net:n1
+	bbox = (56.9750, 39.8700) - (56.9830, 39.8700) on Layer M2
+violation type: Corner Spacing
+	srcs: net:held_b net:held_c
+	bbox = (51.8580, 38.5430) - (51.8760, 38.5510) on Layer M3
+}
+write_file $work/check_supply.rpt {violation type: Metal Spacing
+	srcs: net:n1 net:VSS
+	bbox = (57.8800, 23.9220) - (57.8830, 23.9400) on Layer M2
+}
+expect "check that names a held net beside a rerouted one" 1 {
+  set found [rerouted_violations $work/check.rpt {n1}]
+  if {$found ne {violations held_a}} {
+    error "found $found"
+  }
+}
+expect "check with a rerouted net against a supply" 0 {rerouted_violations $work/check_supply.rpt {n1}}
 expect "route with no violations" 1 {
   if {[llength [route_verdict "\[INFO DRT-0199\]   Number of violations = 25.\n\[INFO DRT-0199\]   Number of violations = 0." 0]]} {
     error "pins returned"
