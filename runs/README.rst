@@ -167,5 +167,17 @@ hold repair. Overflow is from a global route, where one was run.
      - 8,065 + 276
      - 103,496 (signoff's placed cells)
      - wide leaves cut, heavy taps split, 35% slew margin at global route; both slew classes and the tree's skew met
+   * - 14
+     - run 13's clone resumed at the ECO with d895ce3 (``make signoff``)
+     - GDS and full sign-off; the ECO rerouted 4 nets with every other net held and was applied
+     - -4.7 ps on 1 endpoint (signoff, extracted)
+     - -0.005 ns (signoff, the one endpoint)
+     - +6.2 ps (signoff, FF, func and shift)
+     - 0
+     - 2 corner-spacing violations at rerouted nets (signoff's routing; 1 in its drc)
+     - 14,282 um\ :sup:`2` (signoff)
+     - 8,065 + 276
+     - run 13's, no cell added
+     - held-net reroute in a scratch session; port window met (32.7 ps)
 
 From run 06 on, timing is signoff's or OpenROAD's with propagated clocks, as each row says.
