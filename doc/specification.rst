@@ -327,8 +327,9 @@ tree, against 361 to 441 ps for run 10's tree with its four levels of two and a 
 339 to 407 ps with the split taps and wide leaves of run 13 (``runs/13-split-taps.rst``). Run 13's sign-off layout
 reads 373.8 ps of insertion and 71.3 ps of skew at SS, 251.2 ps and 49.6 ps at FF (run 12: 396.1 and 95.0 ps at
 SS; run 10: 449.5 and 114.2 ps). Its latest registers at SS are the output registers of one leaf gate copy on the
-free clock, behind the region's two stand-in BUFx4f; with that leaf moved to an earlier point of the free clock,
-as the ECO does, the script read 362.7 ps.
+free clock, behind the region's two stand-in BUFx4f. The ECO moves that leaf to an earlier point of the free
+clock, and on the layouts of runs 14 and 15 the script reads 362.7 ps and 60.2 ps at SS, 242.7 ps and 41.1 ps at
+FF. The latest registers are then 19 free groups behind the same two stand-ins.
 
 Test
 ----
@@ -554,3 +555,4 @@ its spacing but not its corner-spacing rule (run 14), so the router's checker th
 extent with every net regular, and the held net of each violation is rerouted as well. In the ECO's own session
 the router reworked untouched nets over the whole die, about 12 minutes a pass, and ended runs 12 and 13 with
 violations. Its setup repair aims 8 ps over zero, since a rerouted net's extracted delay can exceed its estimate.
+That is not yet enough: in run 15 the ECO read its one setup endpoint at +8.3 ps and sign-off at -4.4 ps.

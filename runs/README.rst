@@ -179,5 +179,17 @@ hold repair. Overflow is from a global route, where one was run.
      - 8,065 + 276
      - run 13's, no cell added
      - held-net reroute in a scratch session; port window met (32.7 ps)
+   * - 15
+     - run 13's clone resumed at the ECO with 1a5c075 (``make signoff``)
+     - GDS and full sign-off; the ECO rerouted 77 nets in three checked attempts and was applied
+     - -4.4 ps on 1 endpoint (signoff, extracted)
+     - -0.004 ns (signoff, the one endpoint)
+     - +6.2 ps (signoff, FF, func and shift)
+     - 0
+     - 0 (router and ECO's check); signoff's routing and drc passed
+     - 14,282 um\ :sup:`2` (signoff)
+     - 8,065 + 276
+     - run 13's, 2 cells resized
+     - ECO checked at its rerouted nets, setup repair 8 ps over zero; only setup and the insertion bound open
 
 From run 06 on, timing is signoff's or OpenROAD's with propagated clocks, as each row says.

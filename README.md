@@ -7,56 +7,53 @@ bounds and scissors the triangle and drops what can produce no pixel. Survivors 
 512-bit records, up to two per cycle, towards the rasterizer. The block has two cull lanes and seven SRAM macros,
 and it is hardened flat on ASAP7 at 1.125 GHz and placed eight times in the GPU.
 
-![Routed layout of run 13, standard cells coloured by unit](doc/layout.png)
+![Routed layout of run 15, standard cells coloured by unit](doc/layout.png)
 
 **Status: not signed off.** Release 1.0 (commit 7c53088, tagged `v1.0`, run 10) is still the latest release and
-its hand-off views are those that `doc/integration.rst` describes. The figures below come from run 13, a
-`make signoff` from a clean checkout of commit 3b36bf2, resumed at the routed ECO with commit c994b31 (every earlier
-stage's content stamp unchanged; 2 h 13 min and 1 h 33 min on 8 threads). Its own sign-off step read run 12's
-pending list and ended `SIGNOFF FAIL` on the setup and port-window misses below and on two slew rows that no
-longer fail. The same layout, judged again with the pending list rewritten from run 13 and the figures recorded,
-gives `SIGNOFF OPEN`: 25 checks pass, and only slack and clocks are open (`runs/13-split-taps.rst`). `signoff run --release` was not run. None of the pending rows has
-a 'tool:' reason.
+its hand-off views are those that `doc/integration.rst` describes. The figures below come from run 15: the routed
+layout of run 13 (`make signoff` from a clean checkout of commit 3b36bf2, 2 h 13 min on 8 threads to the routed
+database), with `make signoff` resumed in the same clone at the routed ECO with commit 1a5c075 (every earlier
+stage's content stamp unchanged; 1 h 35 min). Its own sign-off step ended `SIGNOFF FAIL` on the setup miss below
+alone, 27 checks passing. The same layout, judged again with that miss listed and the figures recorded, gives
+`SIGNOFF OPEN` on slack only (`runs/15-checked-eco.rst`). The project's clock tree script still misses its
+insertion bound. `signoff run --release` was not run. None of the pending rows has a 'tool:' reason.
 
-| pending row | run 13 figure | cause |
+| pending row | run 15 figure | cause |
 |---|---|---|
-| `pcu:slack:setup/*` | -2.7 ps at SS in `func` on 1 of 27,714 endpoints (`u_lane0.out_survive`) | the router's layout; the ECO mended it by a pin swap in its own timing, and its reroute did not converge |
-| `pcu:clocks:port_skew/func/SS/clk` | 45.4 ps from the mean at SS against 44.4 ps, 2 of 1,256 port registers | one leaf copy of the output registers' gate on the free clock is the latest branch; the ECO moved it, and its reroute did not converge |
-| `clock_insertion_slow` (project) | 373.8 ps at SS against 355.5 ps; 251.2 ps at FF passes | distance from the south-edge pin and two gate levels, trunk at normal width; three trees tried (runs 10, 12, 13) |
-| `eco` (project) | the ECO's detailed routing ended at 15 violations after 44 passes | shorts and end-of-line spacing at the two changed nets; the ECO stops and the router's layout goes on |
+| `pcu:slack:setup/*` | -4.4 ps at SS in `func` on 1 of 27,714 endpoints (`u_lane0.out_survive`) | the ECO repaired it to +8.3 ps in its own timing, with its rerouted nets estimated from placement; extraction reads 12.7 ps more |
+| `clock_insertion_slow` (project) | 362.7 ps at SS against 355.5 ps; 242.7 ps at FF passes | distance from the south-edge pin and two gate levels, trunk at normal width; three trees tried (runs 10, 12, 13), and moving the late branches in the ECO (a study on run 13's layout) brought 60 hold buffers and a reroute of 1,234 nets |
 
-Closed since run 12: clock-pin slew (44.7 ps at TT, limit 60 ps; run 12: 88.9 ps on 20 pins), data slew (278.3 ps
-at SS, limit 320 ps; run 12: 348.7 ps on 3 pins), and the tree's skew bound (71.3 ps at SS, bound 88.9 ps; run 12:
-95.0 ps). The insertion at SS fell from 396.1 to 373.8 ps, and the ECO now stops on a route with violations and on
-a time limit.
+Closed since run 13: the port window (32.7 ps at SS, limit 44.4 ps; run 13: 45.4 ps on 2 registers) and the routed
+ECO, which now reroutes with every other net held, checks its rerouted nets with the router's checker, and was
+applied (runs 14 and 15). Routing and DRC pass on the ECO's layout.
 
 ## Targets and measured results
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| compute clock at SS, 0.63 V, 100 C | 888.8 ps, setup uncertainty 27 ps | setup slack -2.7 ps on 1 endpoint, routed and extracted (listed miss) | run 13, signoff |
-| hold at SS, TT and FF | 8 ps uncertainty | met: +28.3 ps at SS, +14.8 ps at TT, +6.2 ps at FF | run 13, signoff |
-| fabric clock | 2.5 ns, asynchronous | met at every corner | run 13, signoff |
-| scan shift | 200 MHz on both clocks | setup and hold met; every chain shifts in simulation | run 13, signoff and `make scan-sim` |
-| port registers near the mean clock arrival | 5% of the period (44 ps) | 45.4 ps at SS on 2 of 1,256 registers (listed miss), 36.9 ps at TT, 31.4 ps at FF | run 13, signoff |
-| clock-pin slew | 60 ps at TT | met: 44.7 ps | run 13, signoff |
-| data slew | 320 ps at SS | met: 278.3 ps | run 13, signoff |
+| compute clock at SS, 0.63 V, 100 C | 888.8 ps, setup uncertainty 27 ps | setup slack -4.4 ps on 1 endpoint, routed and extracted (listed miss) | run 15, signoff |
+| hold at SS, TT and FF | 8 ps uncertainty | met: +24.9 ps at SS, +14.8 ps at TT, +6.2 ps at FF | run 15, signoff |
+| fabric clock | 2.5 ns, asynchronous | met at every corner | run 15, signoff |
+| scan shift | 200 MHz on both clocks | setup and hold met; every chain shifts in simulation | run 15, signoff and `make scan-sim` |
+| port registers near the mean clock arrival | 5% of the period (44 ps) | met: 32.7 ps at SS, 26.8 ps at TT, 23.4 ps at FF | run 15, signoff |
+| clock-pin slew | 60 ps at TT | met: 44.7 ps | run 15, signoff |
+| data slew | 320 ps at SS | met: 278.3 ps | run 15, signoff |
 | sustained throughput | at least 1.0 primitive per lane per cycle | 1.0 (`bench_cull_rate`) | bench `test=workload` |
-| latency, descriptor to record | at most 13 cycles | 13 (`bench_latency_cycles`, judged by the goals check) | bench `test=latency`, run 13 |
+| latency, descriptor to record | at most 13 cycles | 13 (`bench_latency_cycles`, judged by the goals check) | bench `test=latency`, run 15 |
 | backlog drain | two records per cycle | 2.0 (`bench_drain_rate`) | bench `test=backpressure` |
-| outline | 1.25:1, long edges west and east, at most 43,600 um2 | 186.966 x 233.168 um (43,594 um2), the frozen outline; 50.2% routed | run 13, signoff and `make figures` |
-| routing layers | M1 to M7 signals, M8 and M9 supply | as set; signoff's routing and drc checks passed | run 13, signoff |
-| static IR drop | at most 2% per rail, 2 mW per macro | 0.89% (6.2 mV) | run 13, signoff |
-| power at full load | estimate | 103.2 mW at TT | run 13, signoff |
-| SLVT share | at most 35% of cells | 0% (LVT only) | run 13, `make figures` |
-| idle standard-cell power | at most 15% of full load | 7.5% empty, 6.9% stalled | run 13, `make figures` |
-| flops behind clock gates | at least 90% | 94.5% | run 13, `make figures` |
-| clock tree (project's bound) | insertion 355.5 ps, skew 88.9 ps | 373.8 ps (listed miss) and 71.3 ps at SS, 251.2 ps and 49.6 ps at FF | run 13, `make figures` |
-| planned size | 100,000 cells at most | 92,077 cells after synthesis with buffers and ties (signoff's `synth_cells`); 103,496 placed at sign-off | run 13 |
+| outline | 1.25:1, long edges west and east, at most 43,600 um2 | 186.966 x 233.168 um (43,594 um2), the frozen outline; 50.2% routed | run 15, signoff and `make figures` |
+| routing layers | M1 to M7 signals, M8 and M9 supply | as set; signoff's routing and drc checks passed | run 15, signoff |
+| static IR drop | at most 2% per rail, 2 mW per macro | 0.89% (6.2 mV) | run 15, signoff |
+| power at full load | estimate | 103.2 mW at TT | run 15, signoff |
+| SLVT share | at most 35% of cells | 0% (LVT only) | run 15, `make figures` |
+| idle standard-cell power | at most 15% of full load | 7.5% empty, 6.9% stalled | run 15, `make figures` |
+| flops behind clock gates | at least 90% | 94.5% | run 15, `make figures` |
+| clock tree (project's bound) | insertion 355.5 ps, skew 88.9 ps | 362.7 ps (listed miss) and 60.2 ps at SS, 242.7 ps and 41.1 ps at FF | run 15, `make figures` |
+| planned size | 100,000 cells at most | 92,077 cells after synthesis with buffers and ties (signoff's `synth_cells`); 103,496 placed at run 13's sign-off, the same after the ECO | runs 13 and 15 |
 
 Timing, power and IR figures that involve the memories rest on their typical-only models and on 2 mW per macro,
-so they are estimates. Bench figures come from `make bench-check` and the sign-off of run 13; layout and timing
-figures from the sign-off of run 13, recorded in `runs/signoff.csv`; the project's own figures from the scripts
+so they are estimates. Bench figures come from `make bench-check` and the sign-off of run 15; layout and timing
+figures from the sign-off of run 15, recorded in `runs/signoff.csv`; the project's own figures from the scripts
 named. The records in `runs/` give the tool lines behind each figure, and `runs/10-reports.rst` the power split and
 the IR drop map of run 10 (those of runs 12 and 13 were not excerpted).
 
@@ -83,8 +80,10 @@ The test command is
 
 It runs the reference model's unit tests, `signoff run signoff/pcu.toml --only lock,design,bench,coverage,mutants`
 (the bench's twelve runs, line and branch coverage over all of them, and the mutants), the flow through scan
-stitching and placement with timing repair, the floorplan and scan-chain check with its three bad-input cases (a moved pin, a broken chain, a grown die), and
-`signoff run --early` on the placed database. It ends with a line `checks: N passed, N failed`.
+stitching and placement with timing repair, the floorplan and scan-chain check with its three bad-input cases (a
+moved pin, a broken chain, a grown die), `signoff run --early` on the placed database, and the routed ECO's wiring
+copy, route verdict and check reading on good and bad inputs (`make eco-copy-test`). It ends with a line
+`checks: N passed, N failed`.
 
 The whole sign-off is
 
@@ -94,10 +93,10 @@ which builds everything from a clean checkout to GDS (synthesis, scan, floorplan
 the routed ECO, filler cells, GDS), writes the hand-off views, runs the project's own scripts on the final layout,
 each with its bad-input case, and then `signoff run signoff/pcu.toml`, every check in both modes `func` and `shift`
 at SS, TT and FF. Run 13, from a clean checkout of 3b36bf2, took 2 h 13 min on 8 threads up to the finished
-layout, of which 53 min in detailed routing and 50 min in an ECO that wrote a layout with violations; resumed at
-the ECO with c994b31, the rest took 1 h 33 min, of which 40 min in the ECO (stopped on 15 violations) and 17 min
-for the sign-off itself. When the ECO stops, ends its reroute with violations, or runs past `ECO_TIME_LIMIT`
-(50 min), the router's layout goes on unchanged and the step `eco-applied` fails.
+layout, of which 53 min in detailed routing; run 15, resumed in the same clone at the ECO with 1a5c075, took
+1 h 35 min, of which 44 min in the ECO (three checked reroutes) and 14 min for the sign-off itself. When the ECO
+stops, ends a reroute or its check with violations, or runs past `ECO_TIME_LIMIT` (75 min), the router's layout
+goes on unchanged and the step `eco-applied` fails.
 It is not part of CI. A stage's content stamps hold its input files' paths, so a checkout in another folder
 builds every stage afresh.
 
@@ -109,7 +108,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog, OpenSTA, KLayout's
 | command | does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow, one stage at a time; a stage reruns when its inputs' content changes |
-| `make eco` | on the routed database: port-register gates moved towards the mean clock arrival, long clock leaves split, `repair_design`, setup repair and, where it misses, hold repair on extracted parasitics, then the changed nets and their neighbours rerouted; it stops on a route with violations, and every run starts again from a kept copy of the router's database |
+| `make eco` | on the routed database: port-register gates moved towards the mean clock arrival, long clock leaves split, `repair_design`, setup repair 8 ps over zero and, where it misses, hold repair on extracted parasitics; then the changed nets and their neighbours rerouted in a scratch session with every other net held, copied back, and checked with the router's checker until no violation touches them; it stops on a route or check with violations, and every run starts again from a kept copy of the router's database |
 | `make handoff` | the hand-off views in `build/handoff/`, listed below |
 | `make handoff-test`, `make handoff-test-bad` | the views timed at a top level against flat timing, and the same check failing on a model with one arc moved by 20 ps |
 | `make bench-check`, `make early-check` | signoff's bench checks, and its early checks on the placed database |
@@ -165,22 +164,24 @@ only when the check fails on it.
 
 ## Open items
 
-* The misses of run 13 in the table at the top. None of them eases a target of the specification.
-* The routed ECO has not yet been applied in a `make signoff`. In run 13 its repair needed one pin swap and one
-  clock gate moved (4 nets), but its detailed routing works over the whole die, about 12 minutes a pass for the
-  first three, stops once on DRT-1231 at a pin of a net that it did not change, and ended at 15 violations, shorts
-  and end-of-line spacing at the two changed nets. Rerouting the changed nets' neighbours too (run 12: 854 nets)
-  did not converge either.
-* The clock tree misses the project's insertion bound at SS (373.8 ps against 355.5 ps); its skew bound is met
-  (71.3 ps). The Clock tree section of the specification says what limits the insertion. A double-width trunk took
+* The misses of run 15 in the table at the top. None of them eases a target of the specification.
+* The ECO times its rerouted nets from a placement estimate and does not extract them again, so its repair can
+  fall short: in run 15 it read the setup endpoint at +8.3 ps after two resizes and three pin swaps, and sign-off
+  read -4.4 ps. Its scratch route holds every other net as special wiring, against which the router keeps its
+  spacing but not its corner-spacing rule, so each reroute is followed by the router's checker with every net
+  regular, and the held nets of its violations are rerouted too (three attempts in run 15).
+* The clock tree misses the project's insertion bound at SS (362.7 ps against 355.5 ps); its skew bound is met
+  (60.2 ps). The Clock tree section of the specification says what limits the insertion. A double-width trunk took
   about 40 ps off at the tree stage, but the router could not clear its rect-only violations (run 11). The latest
-  registers at SS are now the output registers of one leaf on the free clock, whose region has two stand-in
-  BUFx4f.
+  registers at SS are 19 free groups behind two stand-in BUFx4f. The ECO can take them to earlier points of their
+  trees (`ECO_INSERTION_LIMIT_PS`, left empty): on run 13's layout a limit of 350 ps moved 23 branches, at the cost
+  of 60 hold buffers and a reroute of 1,234 nets, which was stopped for memory beside a sign-off run and has not
+  been tried in a `make signoff`.
 * The output registers' leaf gates take their enable from `rast_ready`, 400 ps into the cycle, along the east edge;
   their gating checks are the closest setup paths (run 11 missed them before routing), and moving the gate copies'
   clock later moves the output registers against the port window.
 * The fabric clock's builder no longer balances its gated and ungated registers: 85.7 ps of skew at SS against a
-  bound of 250 ps (run 13).
+  bound of 250 ps (run 15).
 * Mutant 95, a lost reset on lane 0's stage-8 valid bit, survives. The reset synchronizer holds the internal reset
   for at least two edges (and the interface asks for 16 ns, at least 18 edges), and two edges flush that bit, so
   no input sequence that the specification allows can show it.
