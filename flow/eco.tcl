@@ -1,4 +1,10 @@
 # ECO on the routed database: clock leaf splits and repair on extracted parasitics, then reroute
+#
+# The ECO runs in rounds (flow/flow.mk). The first reads the router's layout and its extraction,
+# mends the port registers, splits clock leaves and repairs timing. Each later round reads the
+# layout that the round before wrote, extracted again, and repairs only what that extraction still
+# misses: a rerouted net is estimated from its placement while it is repaired, and in run 15 that
+# estimate read a setup endpoint 12.7 ps earlier than the extraction of its routed wiring.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set ::eco_dir [file dirname [file normalize [info script]]]
@@ -15,7 +21,9 @@ foreach corner $corners {
   }
 }
 
-read_db $::env(RESULTS_DIR)/5_3_route_unfixed.odb
+set round $::env(ECO_ROUND)
+puts "eco: round $round on $::env(ECO_INPUT_DB) with $::env(ECO_INPUT_SPEF)"
+read_db $::env(ECO_INPUT_DB)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -23,7 +31,7 @@ set block [ord::get_db_block]
 # parasitics
 # The kit has one rule set, so each corner reads the same extraction.
 foreach corner $corners {
-  log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_unfixed.spef
+  log_cmd read_spef -corner $corner $::env(ECO_INPUT_SPEF)
 }
 
 # Port budgets count from the mean clock arrival, so the SDC is read once the parasitics are in.
@@ -111,6 +119,15 @@ proc destroy_wire {name} {
   }
 }
 
+# The number of rerouted nets goes to a file of its own, which flow/flow.mk reads to decide
+# whether another round is needed.
+proc write_changed {count} {
+  set handle [open $::env(ECO_OUTPUT_DB).rerouted w]
+  puts $handle $count
+  close $handle
+  puts "eco: round $::round rerouted $count nets"
+}
+
 report_misses before
 set before_places [cell_places]
 set before [net_records $before_places]
@@ -123,54 +140,63 @@ log_cmd global_route -start_incremental
 # estimated from its placement.
 est::set_parasitics_src placement
 
-# port registers
-source [file join [file dirname [info script]] eco_ports.tcl]
+# port registers, late branches and clock leaves are mended in the first round only
+if {$round == 1} {
+  # port registers
+  source [file join [file dirname [info script]] eco_ports.tcl]
 
-# clock leaf splits
-# post_cts hangs each memory's clock pin on the leaf net nearest to it, and where the pin's
-# 25 fF and the wire out to the memory slow the edge at that leaf's registers, the registers
-# move behind a buffer of their own at their centre. The memory keeps the leaf driver, so its
-# paths stay as they were. The registers are clocked a buffer later, and the repair below
-# takes whatever hold that costs.
-set leaf_nets {}
-foreach iterm [register_clock_pins] {
-  if {[typical_slew [sta::find_pin [$iterm getName]]] > $::env(ECO_CLOCK_SLEW_PS)} {
-    set net [$iterm getNet]
-    if {$net ni $leaf_nets} {
-      lappend leaf_nets $net
+  # clock leaf splits
+  # post_cts hangs each memory's clock pin on the leaf net nearest to it, and where the pin's
+  # 25 fF and the wire out to the memory slow the edge at that leaf's registers, the registers
+  # move behind a buffer of their own at their centre. The memory keeps the leaf driver, so its
+  # paths stay as they were. The registers are clocked a buffer later, and the repair below
+  # takes whatever hold that costs.
+  set leaf_nets {}
+  foreach iterm [register_clock_pins] {
+    if {[typical_slew [sta::find_pin [$iterm getName]]] > $::env(ECO_CLOCK_SLEW_PS)} {
+      set net [$iterm getNet]
+      if {$net ni $leaf_nets} {
+        lappend leaf_nets $net
+      }
     }
   }
-}
-foreach net $leaf_nets {
-  set loads {}
-  set registers {}
-  set x 0
-  set y 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [is_register $inst]} {
-      lappend registers $iterm
-      lappend loads [sta::find_pin [$iterm getName]]
-      lassign [$inst getLocation] inst_x inst_y
-      incr x $inst_x
-      incr y $inst_y
+  foreach net $leaf_nets {
+    set loads {}
+    set registers {}
+    set x 0
+    set y 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_register $inst]} {
+        lappend registers $iterm
+        lappend loads [sta::find_pin [$iterm getName]]
+        lassign [$inst getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+      }
     }
+    set count [llength $loads]
+    set centre [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+    set leaf_name [$net getName]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $leaf_name] -load_pins $loads \
+      -location $centre -buffer_name eco_clkbuf -net_name eco_clknet
+    set split [[[lindex $registers 0] getNet] getName]
+    foreach name [list $leaf_name $split] {
+      est::estimate_parasitic_net [get_nets $name]
+    }
+    puts "eco: $count registers of $leaf_name on $split at $centre um"
   }
-  set count [llength $loads]
-  set centre [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
-  set leaf_name [$net getName]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $leaf_name] -load_pins $loads \
-    -location $centre -buffer_name eco_clkbuf -net_name eco_clknet
-  set split [[[lindex $registers 0] getNet] getName]
-  foreach name [list $leaf_name $split] {
-    est::estimate_parasitic_net [get_nets $name]
-  }
-  puts "eco: $count registers of $leaf_name on $split at $centre um"
 }
 
 # repair
+# The first round repairs setup to its margin. A later round repairs it only where the new
+# extraction misses, so that a round whose layout meets timing changes nothing.
 log_cmd repair_design
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+if {$round == 1 || [worst_slack -corner slow -max] < 0} {
+  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+} else {
+  puts "eco: setup is met at the slow corner, so it is not repaired"
+}
 # Hold is repaired, with its margin, only where it misses: in run 12 the routed layout met hold
 # by 4.6 ps at FF, and a margin of 5 ps on its own would have reopened the layout for it.
 if {[worst_slack -corner fast -min] < 0} {
@@ -213,7 +239,8 @@ if {$changed_count == 0} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
-  write_db $::env(RESULTS_DIR)/5_route.odb
+  write_db $::env(ECO_OUTPUT_DB)
+  write_changed 0
   exit 0
 }
 
@@ -363,7 +390,7 @@ proc drop_rules {names} {
 # router reworked untouched nets over the whole die: 12 minutes a pass, DRT-1231 on a pin of a
 # net it was not asked to route, and in run 13 15 shorts left after 44 passes. A route that ends
 # with violations, or whose count the scratch session's log does not give, stops the ECO.
-set route_dir $::env(OBJECTS_DIR)/eco_route
+set route_dir $::env(OBJECTS_DIR)/eco_route_$round
 file mkdir $route_dir
 
 proc filter_guides {from to names} {
@@ -410,9 +437,9 @@ proc route_held {names attempt route_dir} {
   set ::env(ECO_ROUTE_NETS) $net_file
   set ::env(ECO_ROUTE_WIRES) $route_dir/routed_$attempt.def
   set ::env(ECO_ROUTE_SHAPES) $route_dir/shapes_$attempt.txt
-  set ::env(ECO_ROUTE_DRC) $::env(REPORTS_DIR)/5_5_eco_drc.rpt
+  set ::env(ECO_ROUTE_DRC) $::env(REPORTS_DIR)/5_5_eco_${::round}_drc.rpt
   set ::env(ECO_ROUTE_THREADS) $::env(NUM_CORES)
-  set log $::env(LOG_DIR)/5_5_eco_route_$attempt.log
+  set log $::env(LOG_DIR)/5_5_eco_${::round}_route_$attempt.log
   set failed [catch {exec $::env(OPENROAD_EXE) -no_init -exit $::eco_dir/eco_route.tcl >& $log} error]
   set handle [open $log]
   set output [read $handle]
@@ -460,8 +487,8 @@ proc check_rerouted {names attempt route_dir} {
   write_def $route_dir/checked_$attempt.def
   set ::env(ECO_CHECK_DEF) $route_dir/checked_$attempt.def
   set ::env(ECO_CHECK_BOXES) $route_dir/boxes_$attempt.txt
-  set ::env(ECO_CHECK_REPORT) $::env(REPORTS_DIR)/5_5_eco_check_$attempt.rpt
-  set log $::env(LOG_DIR)/5_5_eco_check_$attempt.log
+  set ::env(ECO_CHECK_REPORT) $::env(REPORTS_DIR)/5_5_eco_${::round}_check_$attempt.rpt
+  set log $::env(LOG_DIR)/5_5_eco_${::round}_check_$attempt.log
   if {[catch {exec $::env(OPENROAD_EXE) -no_init -exit $::eco_dir/eco_check.tcl >& $log}]} {
     error "eco: the check of the rerouted nets stopped (see $log)"
   }
@@ -535,10 +562,11 @@ if {[repair_antennas]} {
   }
   reroute $diode_nets $route_dir [binned_instances $bin] $bin $margin
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_${round}_antennas.log
 
 # fill
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(ECO_OUTPUT_DB)
+write_changed [llength $rerouted]

@@ -8,6 +8,7 @@ FLOW_BUILD := $(PCU_ROOT)/build/flow
 FLOW_WORK  := $(FLOW_BUILD)/$(PCU_SOURCE_KIND)
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/pcu/$(PCU_SOURCE_KIND)
 FLOW_LOGS  := $(FLOW_BUILD)/logs/asap7/pcu/$(PCU_SOURCE_KIND)
+FLOW_OBJECTS := $(FLOW_BUILD)/objects/asap7/pcu/$(PCU_SOURCE_KIND)
 
 # OpenROAD runs on at most 8 threads. DFFHQx4 has no scan twin, and the platform
 # overwrites DONT_USE_CELLS, so the whole list goes on the command line.
@@ -124,24 +125,42 @@ $(FLOW_RESULTS)/5_3_route_unfixed.odb: $(FLOW_WORK)/route.done
 
 # routed ECO: clock leaf splits, slew and timing repair on extracted parasitics, reroute
 # In run 12 the ECO's reroute took 12 minutes a pass over the whole die and had not converged after
-# 55 minutes. An ECO that runs past ECO_TIME_LIMIT is stopped, and the router's layout goes on.
+# 55 minutes. A round that runs past ECO_TIME_LIMIT is stopped.
 # With branches moved for the insertion bound, the ECO adds hold buffers and reroutes some hundreds of
 # nets in its scratch session, which takes longer than the 4 nets of run 14.
+# The ECO runs in up to ECO_ROUNDS rounds. Each round's layout is extracted, and the next round
+# reads that extraction and repairs what it still misses; the rounds end at the first that
+# changes nothing. The layout of the last round that finished goes on. When a round stops, or
+# the last round still changed nets, the status file says so and make signoff counts that as a
+# failed step, since no extraction of that layout was read before sign-off.
 ECO_TIME_LIMIT ?= 75m
+ECO_ROUNDS ?= 3
 $(FLOW_WORK)/eco.done: $(FLOW_RESULTS)/5_3_route_unfixed.odb $(FLOW_WORK)/stamps/eco
-	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	@# When the ECO stops, or runs past ECO_TIME_LIMIT, the router's layout goes on unchanged, and
-	@# the status file says so; make signoff counts that as a failed step.
-	timeout --kill-after=60 $(ECO_TIME_LIMIT) $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco; \
-	status=$$?; \
-	if [ $$status -eq 0 ]; then \
-	  echo "applied" > $(FLOW_WORK)/eco.status; \
-	elif [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
-	  echo "not applied: the ECO ran past its limit of $(ECO_TIME_LIMIT), see $(FLOW_LOGS)/5_5_eco.log" > $(FLOW_WORK)/eco.status; \
-	else \
-	  echo "not applied: the ECO stopped, see $(FLOW_LOGS)/5_5_eco.log" > $(FLOW_WORK)/eco.status; \
-	fi; \
-	if [ $$status -ne 0 ]; then cp $(FLOW_RESULTS)/5_3_route_unfixed.odb $(FLOW_RESULTS)/5_route.odb; fi
+	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  ECO_EXTRACT_DB=$(FLOW_RESULTS)/5_3_route_unfixed.odb ECO_EXTRACT_SPEF=$(FLOW_OBJECTS)/5_4_eco_unfixed.spef
+	@rm -f $(FLOW_RESULTS)/5_5_eco_*.odb $(FLOW_RESULTS)/5_5_eco_*.odb.rerouted $(FLOW_OBJECTS)/5_5_eco_*.spef
+	db=$(FLOW_RESULTS)/5_3_route_unfixed.odb; spef=$(FLOW_OBJECTS)/5_4_eco_unfixed.spef; \
+	status="not applied: no round ran"; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  out=$(FLOW_RESULTS)/5_5_eco_$$round.odb; \
+	  timeout --kill-after=60 $(ECO_TIME_LIMIT) $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco.tcl \
+	    RUN_LOG_NAME_STEM=5_5_eco_$$round ECO_ROUND=$$round ECO_INPUT_DB=$$db ECO_INPUT_SPEF=$$spef ECO_OUTPUT_DB=$$out; \
+	  code=$$?; \
+	  if [ $$code -eq 124 ] || [ $$code -eq 137 ]; then \
+	    status="not applied: round $$round ran past its limit of $(ECO_TIME_LIMIT), see $(FLOW_LOGS)/5_5_eco_$$round.log"; break; \
+	  elif [ $$code -ne 0 ] || [ ! -s $$out.rerouted ]; then \
+	    status="not applied: round $$round stopped, see $(FLOW_LOGS)/5_5_eco_$$round.log"; break; \
+	  fi; \
+	  db=$$out; \
+	  if [ "$$(cat $$out.rerouted)" = 0 ]; then status=applied; break; fi; \
+	  status="not applied: round $$round of $(ECO_ROUNDS) still rerouted $$(cat $$out.rerouted) nets"; \
+	  spef=$(FLOW_OBJECTS)/5_5_eco_$$round.spef; \
+	  $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_$${round}_extract \
+	    ECO_EXTRACT_DB=$$out ECO_EXTRACT_SPEF=$$spef || { status="not applied: the extraction of round $$round stopped"; break; }; \
+	done; \
+	echo "$$status" > $(FLOW_WORK)/eco.status; \
+	echo "layout after the ECO: $$db" >> $(FLOW_WORK)/eco.status; \
+	cp $$db $(FLOW_RESULTS)/5_route.odb
 	@cat $(FLOW_WORK)/eco.status
 	@touch $@
 
