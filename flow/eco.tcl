@@ -463,31 +463,27 @@ proc route_held {names attempt route_dir} {
 # nets of each violation that a rerouted net is part of, with the rerouted net's name first.
 proc check_rerouted {names attempt route_dir} {
   set block [ord::get_db_block]
-  set margin [ord::microns_to_dbu 0.5]
+  # Grown by 0.3 um, each shape's box holds every spacing rule of the kit's routing layers; boxes
+  # are merged where that adds at most 64 um2, about what one more call of the checker costs, and
+  # up to 2,500 um2, since the checker's memory grows with its box.
+  set margin [ord::microns_to_dbu 0.3]
+  set overhead [expr {wide([ord::microns_to_dbu 8.0]) * [ord::microns_to_dbu 8.0]}]
+  set limit [expr {wide([ord::microns_to_dbu 50.0]) * [ord::microns_to_dbu 50.0]}]
+  set boxes [check_boxes $names $margin $overhead $limit]
+  set area 0.0
   set handle [open $route_dir/boxes_$attempt.txt w]
-  foreach name $names {
-    set shapes [wire_shapes [[$block findNet $name] getWire]]
-    set x_low {}
-    foreach shape $shapes {
-      lassign [lrange $shape end-3 end] shape_x_low shape_y_low shape_x_high shape_y_high
-      if {$x_low eq ""} {
-        lassign [list $shape_x_low $shape_y_low $shape_x_high $shape_y_high] x_low y_low x_high y_high
-      }
-      set x_low [expr {min($x_low, $shape_x_low)}]
-      set y_low [expr {min($y_low, $shape_y_low)}]
-      set x_high [expr {max($x_high, $shape_x_high)}]
-      set y_high [expr {max($y_high, $shape_y_high)}]
-    }
-    if {$x_low ne ""} {
-      puts $handle [list [expr {$x_low - $margin}] [expr {$y_low - $margin}] [expr {$x_high + $margin}] \
-        [expr {$y_high + $margin}]]
-    }
+  foreach box $boxes {
+    puts $handle $box
+    set area [expr {$area + [box_area $box]}]
   }
+  puts [format "eco: %d check boxes over the rerouted nets' wiring, %.0f um2" [llength $boxes] \
+    [expr {$area / double([ord::microns_to_dbu 1.0]) / [ord::microns_to_dbu 1.0]}]]
   close $handle
   write_def $route_dir/checked_$attempt.def
   set ::env(ECO_CHECK_DEF) $route_dir/checked_$attempt.def
   set ::env(ECO_CHECK_BOXES) $route_dir/boxes_$attempt.txt
   set ::env(ECO_CHECK_REPORT) $::env(REPORTS_DIR)/5_5_eco_${::round}_check_$attempt.rpt
+  set ::env(ECO_CHECK_THREADS) $::env(NUM_CORES)
   set log $::env(LOG_DIR)/5_5_eco_${::round}_check_$attempt.log
   if {[catch {exec $::env(OPENROAD_EXE) -no_init -exit $::eco_dir/eco_check.tcl >& $log}]} {
     error "eco: the check of the rerouted nets stopped (see $log)"

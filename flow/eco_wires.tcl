@@ -278,3 +278,92 @@ proc rerouted_violations {report names} {
   }
   return [list violations {*}[lsort -unique $others]]
 }
+
+# Boxes for the router's checker around rerouted wiring. Each call of the checker costs a few
+# seconds whatever its box, and then time in proportion to the box's area (on run 13's layout,
+# 2.5 s for 2 x 2 um and 11.8 s for 20 x 20 um on 4 threads), and a check of the whole die ran out
+# of 40 GB. So each shape of a rerouted net, grown by the margin, is a box, and two boxes become
+# their common bounding box where that adds at most `overhead` (dbu squared) of area and the
+# bounding box stays within `limit`.
+proc box_area {box} {
+  lassign $box x_low y_low x_high y_high
+  expr {wide($x_high - $x_low) * ($y_high - $y_low)}
+}
+
+proc merge_boxes {boxes overhead limit} {
+  set boxes [lsort -integer -index 0 $boxes]
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set out {}
+    foreach box $boxes {
+      lassign $box x_low y_low x_high y_high
+      set area [box_area $box]
+      set placed 0
+      for {set index [expr {[llength $out] - 1}]} {$index >= 0} {incr index -1} {
+        set other [lindex $out $index]
+        lassign $other o_x_low o_y_low o_x_high o_y_high
+        set union [list [expr {min($x_low, $o_x_low)}] [expr {min($y_low, $o_y_low)}] \
+          [expr {max($x_high, $o_x_high)}] [expr {max($y_high, $o_y_high)}]]
+        set union_area [box_area $union]
+        if {$union_area <= $limit && $union_area <= $area + [box_area $other] + $overhead} {
+          lset out $index $union
+          set placed 1
+          set merged 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend out $box
+      }
+    }
+    set boxes $out
+  }
+  return $boxes
+}
+
+# The check boxes of the named nets: each net's shapes grown by the margin and merged, and then
+# the boxes of all nets merged.
+proc check_boxes {names margin overhead limit} {
+  set block [ord::get_db_block]
+  set all {}
+  set grown {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    set boxes {}
+    foreach shape [wire_shapes [$net getWire]] {
+      lassign [lrange $shape end-3 end] x_low y_low x_high y_high
+      lappend boxes [list [expr {$x_low - $margin}] [expr {$y_low - $margin}] \
+        [expr {$x_high + $margin}] [expr {$y_high + $margin}]]
+    }
+    lappend grown {*}$boxes
+    lappend all {*}[merge_boxes $boxes $overhead $limit]
+  }
+  set merged [merge_boxes $all $overhead $limit]
+  set left [uncovered_boxes $grown $merged]
+  if {[llength $left]} {
+    error "eco: [llength $left] shapes of rerouted nets lie outside every check box, such as [lindex $left 0]"
+  }
+  return $merged
+}
+
+# Each box must lie inside one of the covering boxes: returns the boxes that do not.
+proc uncovered_boxes {boxes covering} {
+  set left {}
+  foreach box $boxes {
+    lassign $box x_low y_low x_high y_high
+    set inside 0
+    foreach cover $covering {
+      lassign $cover c_x_low c_y_low c_x_high c_y_high
+      if {$x_low >= $c_x_low && $y_low >= $c_y_low && $x_high <= $c_x_high && $y_high <= $c_y_high} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend left $box
+    }
+  }
+  return $left
+}

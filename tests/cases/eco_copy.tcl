@@ -5,7 +5,8 @@
 # same DEF and must have the same shapes; from a DEF with one via left out, or with a net that the
 # DEF does not have, the copy must fail. Route logs that end with violations, give no count, or
 # stop without a pin to blame must fail the verdict, and a checker's violation between a rerouted
-# net and a supply must fail the check.
+# net and a supply must fail the check. The checker's boxes must cover every grown shape of the
+# net, and a shape outside them must be found.
 
 source [file join [file dirname [file normalize [info script]]] .. .. flow eco_wires.tcl]
 
@@ -120,6 +121,25 @@ expect "route stopped on a pin without access" 1 {
   set pins [route_verdict "\[ERROR DRT-1231\] Pin u_a/A does not have access point" 1]
   if {$pins ne {u_a/A}} {
     error "pins $pins"
+  }
+}
+expect "check boxes cover every grown shape of a routed net" 1 {
+  copy_from $work/good.def
+  set boxes [check_boxes {n1} 300 64000000 2500000000]
+  if {![llength $boxes]} {
+    error "no boxes"
+  }
+}
+expect "boxes that overlap are merged, boxes far apart are not" 1 {
+  set merged [merge_boxes {{0 0 1000 1000} {500 500 1500 1500} {50000 50000 51000 51000}} 1000000 2500000000]
+  if {[lsort $merged] ne [lsort {{0 0 1500 1500} {50000 50000 51000 51000}}]} {
+    error "merged $merged"
+  }
+}
+expect "a shape outside every check box" 0 {
+  set left [uncovered_boxes {{0 0 1000 1000} {2000 0 3000 1000}} {{0 0 1500 1500}}]
+  if {[llength $left]} {
+    error "outside: $left"
   }
 }
 
