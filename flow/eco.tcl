@@ -449,7 +449,20 @@ proc route_held {names attempt route_dir} {
       puts "eco_route ($attempt): $line"
     }
   }
-  set pins [route_verdict $output $failed]
+  if {[catch {route_verdict $output $failed} pins]} {
+    if {![regexp {ended with \d+ violations} $pins]} {
+      error $pins
+    }
+    # The router cannot move held wiring, so where it ends with violations between a rerouted net
+    # and a held one, the held net is rerouted too, as after the check. A violation of rerouted
+    # nets alone, or with a supply, stops the ECO.
+    set others [rerouted_violations $::env(ECO_ROUTE_DRC) $names]
+    if {![llength $others]} {
+      error "$pins, none of them with a held net"
+    }
+    puts "eco: $pins, with [expr {[llength $others] - 1}] held nets"
+    return $others
+  }
   if {[llength $pins]} {
     return $pins
   }

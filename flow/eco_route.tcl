@@ -80,7 +80,10 @@ puts "eco_route: [dict size $route_nets] nets to route; $held nets held as $segm
 read_guides $::env(ECO_ROUTE_GUIDES)
 set_thread_count $::env(ECO_ROUTE_THREADS)
 # The caller reads the count of violations, and any DRT-1231, from this session's log.
-detailed_route -output_drc $::env(ECO_ROUTE_DRC) -droute_end_iter 64 -verbose 1
+# A violation that the router cannot clear in 16 passes is, on run 13's layout, one against held
+# wiring (the late-branch study's second attempt ended at pass 64 as it stood at pass 13), and the
+# ECO then reroutes the held net of each such violation as well.
+detailed_route -output_drc $::env(ECO_ROUTE_DRC) -droute_end_iter 16 -verbose 1
 
 # routed wiring
 # The held nets are removed, so that the DEF that this session writes has only the routed nets in

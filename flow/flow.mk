@@ -127,13 +127,13 @@ $(FLOW_RESULTS)/5_3_route_unfixed.odb: $(FLOW_WORK)/route.done
 # In run 12 the ECO's reroute took 12 minutes a pass over the whole die and had not converged after
 # 55 minutes. A round that runs past ECO_TIME_LIMIT is stopped.
 # With branches moved for the insertion bound, the ECO adds hold buffers and reroutes some hundreds of
-# nets in its scratch session, which takes longer than the 4 nets of run 14.
+# nets in its scratch session: on run 13's layout 606 nets, whose first round took over an hour.
 # The ECO runs in up to ECO_ROUNDS rounds. Each round's layout is extracted, and the next round
 # reads that extraction and repairs what it still misses; the rounds end at the first that
 # changes nothing. The layout of the last round that finished goes on. When a round stops, or
 # the last round still changed nets, the status file says so and make signoff counts that as a
 # failed step, since no extraction of that layout was read before sign-off.
-ECO_TIME_LIMIT ?= 75m
+ECO_TIME_LIMIT ?= 120m
 ECO_ROUNDS ?= 3
 $(FLOW_WORK)/eco.done: $(FLOW_RESULTS)/5_3_route_unfixed.odb $(FLOW_WORK)/stamps/eco
 	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
