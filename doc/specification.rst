@@ -328,7 +328,7 @@ tree, against 361 to 441 ps for run 10's tree with its four levels of two and a 
 reads 373.8 ps of insertion and 71.3 ps of skew at SS, 251.2 ps and 49.6 ps at FF (run 12: 396.1 and 95.0 ps at
 SS; run 10: 449.5 and 114.2 ps). Its latest registers at SS are the output registers of one leaf gate copy on the
 free clock, behind the region's two stand-in BUFx4f. The ECO moves that leaf to an earlier point of the free
-clock, and on the layouts of runs 14 and 15 the script reads 362.7 ps and 60.2 ps at SS, 242.7 ps and 41.1 ps at
+clock, and on the layouts of runs 14, 15 and 16 the script reads 362.7 ps and 60.2 ps at SS, 242.7 ps and 41.1 ps at
 FF. The latest registers are then 19 free groups behind the same two stand-ins.
 
 Test
@@ -545,14 +545,17 @@ stage at the SS corner. A fakeram read
 costs 218 ps in its typical view, 240 ps with the 10% derate, so read data goes straight into flops. ``rast_ready``
 arrives 400 ps into the cycle and drives only the output-stage control and the bank read enables.
 
-What the routed layout still misses is repaired by an ECO on its extracted parasitics (``make eco``): port-register
-gates moved towards the mean clock arrival, long clock leaves split, then slew, setup and, where it misses, hold
-repair. We reroute only the nets that it changed, the nets of the cells within 1 um of a new or moved cell, and
-the nets whose M1 or M2 wires pass over one. The router runs in a scratch session on the patched layout written
-as DEF, in which every other net is held as fixed special wiring with its vias and patches, so it can move
-nothing else. Their wiring is then copied back and compared shape by shape. Against held wiring the router keeps
-its spacing but not its corner-spacing rule (run 14), so the router's checker then runs over each rerouted net's
-extent with every net regular, and the held net of each violation is rerouted as well. In the ECO's own session
-the router reworked untouched nets over the whole die, about 12 minutes a pass, and ended runs 12 and 13 with
-violations. Its setup repair aims 8 ps over zero, since a rerouted net's extracted delay can exceed its estimate.
-That is not yet enough: in run 15 the ECO read its one setup endpoint at +8.3 ps and sign-off at -4.4 ps.
+What the routed layout still misses is repaired by an ECO on its extracted parasitics (``make eco``), in up to
+three rounds. The first round moves port-register gates towards the mean clock arrival and splits long clock
+leaves, then repairs slew, setup (8 ps over zero) and, where it misses, hold. We reroute only the nets that it
+changed, the nets of the cells within 0.2 um of a new or moved cell, and the nets whose M1 or M2 wires pass within
+0.1 um of one. The router runs in a scratch session on the patched layout written as DEF, in which every other net
+is held as fixed special wiring with its vias and patches, so it can move nothing else. Their wiring is then
+copied back and compared shape by shape. Against held wiring the router keeps its spacing but not its
+corner-spacing rule (run 14), so the router's checker then runs around each rerouted net's wiring with every net
+regular, and the held net of each violation is rerouted as well; so is the held net of a violation that the
+router itself leaves. In the ECO's own session the router reworked untouched nets over the whole die, about
+12 minutes a pass, and ended runs 12 and 13 with violations. While it repairs, the ECO estimates each net that
+it changes from placement, and in run 15 it read its one setup endpoint at +8.3 ps where sign-off's extraction
+read -4.4 ps. So each round's layout is extracted again, and the next round repairs only what that extraction
+still misses; the rounds end at the first that changes nothing (run 16).

@@ -95,7 +95,8 @@ export ECO_CLOCK_SLEW_PS = 60
 export ECO_SETUP_MARGIN  = 8
 export ECO_HOLD_MARGIN   = 5
 # Branches whose latest clk register is later than this at SS are moved to an earlier point of
-# their tree, in the ECO's first round. The project's bound is 355.5 ps, and the ECO estimates the
-# moved branches' new wires from placement, so it aims 5.5 ps below. On run 13's layout it moved
-# 22 branches and one leaf gate, and brought 60 hold buffers and a reroute of 606 nets.
-export ECO_INSERTION_LIMIT_PS = 350
+# their tree, in the ECO's first round. Left empty, none is moved. The project's bound is 355.5 ps,
+# and the ECO estimates the moved branches' new wires from placement, so a limit would aim below
+# it: on run 13's layout 350 ps moved 22 branches and one leaf gate, and brought 60 hold buffers and
+# a reroute of 606 nets, which has not run in a make signoff.
+export ECO_INSERTION_LIMIT_PS =

@@ -191,5 +191,17 @@ hold repair. Overflow is from a global route, where one was run.
      - 8,065 + 276
      - run 13's, 2 cells resized
      - ECO checked at its rerouted nets, setup repair 8 ps over zero; only setup and the insertion bound open
+   * - 16
+     - run 13's clone resumed at the ECO with fa949fa (``make signoff``)
+     - GDS and full sign-off, ``SIGNOFF PASS``; the ECO ran three rounds (77, 7 and 0 nets rerouted) and was applied
+     - +8.1 ps (signoff, extracted)
+     - 0 (signoff)
+     - +6.2 ps (signoff, FF, func and shift)
+     - 0
+     - 0 (router and ECO's check); signoff's routing and drc passed
+     - 14,282 um\ :sup:`2` (signoff)
+     - 8,065 + 276
+     - 103,496 (signoff's placed cells)
+     - ECO rounds, each reading the last round's layout extracted; only the project's insertion bound open
 
 From run 06 on, timing is signoff's or OpenROAD's with propagated clocks, as each row says.

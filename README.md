@@ -7,53 +7,55 @@ bounds and scissors the triangle and drops what can produce no pixel. Survivors 
 512-bit records, up to two per cycle, towards the rasterizer. The block has two cull lanes and seven SRAM macros,
 and it is hardened flat on ASAP7 at 1.125 GHz and placed eight times in the GPU.
 
-![Routed layout of run 15, standard cells coloured by unit](doc/layout.png)
+![Routed layout of run 16, standard cells coloured by unit](doc/layout.png)
 
-**Status: not signed off.** Release 1.0 (commit 7c53088, tagged `v1.0`, run 10) is still the latest release and
-its hand-off views are those that `doc/integration.rst` describes. The figures below come from run 15: the routed
-layout of run 13 (`make signoff` from a clean checkout of commit 3b36bf2, 2 h 13 min on 8 threads to the routed
-database), with `make signoff` resumed in the same clone at the routed ECO with commit 1a5c075 (every earlier
-stage's content stamp unchanged; 1 h 35 min). Its own sign-off step ended `SIGNOFF FAIL` on the setup miss below
-alone, 27 checks passing. The same layout, judged again with that miss listed and the figures recorded, gives
-`SIGNOFF OPEN` on slack only (`runs/15-checked-eco.rst`). The project's clock tree script still misses its
-insertion bound. `signoff run --release` was not run. None of the pending rows has a 'tool:' reason.
+**Status: `SIGNOFF PASS` at run 16.** The figures below come from run 16: the routed layout of run 13 (`make
+signoff` from a clean checkout of commit 3b36bf2, 2 h 13 min on 8 threads to the routed database), with `make
+signoff` resumed in the same clone at the routed ECO with commit fa949fa. Every earlier stage's content stamp was
+unchanged, so only the ECO and what follows reran (1 h 36 min). Its own sign-off step ended `SIGNOFF PASS pcu: 28
+passed` (`runs/16-eco-rounds.rst`); the clone has no locked limits beside it, so `lock` was judged by `signoff run
+--only lock` in the project's checkout, and passed. `make signoff` itself ended with 11 of its 12 steps passed:
+the project's clock tree script misses its own insertion bound, which is not a limit of the specification. The
+ECO's check boxes and its reroute of held nets after the router's own violations came after fa949fa and have not
+run in a `make signoff`. Release 1.0 (commit 7c53088, tagged `v1.0`, run 10) is still the latest release, and its
+hand-off views are those that `doc/integration.rst` describes; `signoff run --release` was not run. The pending
+list has no signoff row and no 'tool:' reason.
 
-| pending row | run 15 figure | cause |
+| pending row | run 16 figure | cause |
 |---|---|---|
-| `pcu:slack:setup/*` | -4.4 ps at SS in `func` on 1 of 27,714 endpoints (`u_lane0.out_survive`) | the ECO repaired it to +8.3 ps in its own timing, with its rerouted nets estimated from placement; extraction reads 12.7 ps more |
-| `clock_insertion_slow` (project) | 362.7 ps at SS against 355.5 ps; 242.7 ps at FF passes | distance from the south-edge pin and two gate levels, trunk at normal width; three trees tried (runs 10, 12, 13), and moving the late branches in the ECO (a study on run 13's layout) brought 60 hold buffers and a reroute of 1,234 nets |
+| `clock_insertion_slow` (project) | 362.7 ps at SS against 355.5 ps; 242.7 ps at FF passes | distance from the south-edge pin and two gate levels, trunk at normal width; three trees tried (runs 10, 12, 13); moving the late branches in the ECO (a study on run 13's layout) brought 60 hold buffers and a reroute of 606 nets, and has not run in a `make signoff` |
 
-Closed since run 13: the port window (32.7 ps at SS, limit 44.4 ps; run 13: 45.4 ps on 2 registers) and the routed
-ECO, which now reroutes with every other net held, checks its rerouted nets with the router's checker, and was
-applied (runs 14 and 15). Routing and DRC pass on the ECO's layout.
+Closed since run 15: setup at SS (+8.1 ps, run 15: -4.4 ps), by ECO rounds that read each round's layout extracted
+again. Closed since run 13: the port window (32.7 ps at SS, limit 44.4 ps) and the routed ECO, which reroutes with
+every other net held and checks its rerouted nets with the router's checker.
 
 ## Targets and measured results
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| compute clock at SS, 0.63 V, 100 C | 888.8 ps, setup uncertainty 27 ps | setup slack -4.4 ps on 1 endpoint, routed and extracted (listed miss) | run 15, signoff |
-| hold at SS, TT and FF | 8 ps uncertainty | met: +24.9 ps at SS, +14.8 ps at TT, +6.2 ps at FF | run 15, signoff |
-| fabric clock | 2.5 ns, asynchronous | met at every corner | run 15, signoff |
-| scan shift | 200 MHz on both clocks | setup and hold met; every chain shifts in simulation | run 15, signoff and `make scan-sim` |
-| port registers near the mean clock arrival | 5% of the period (44 ps) | met: 32.7 ps at SS, 26.8 ps at TT, 23.4 ps at FF | run 15, signoff |
-| clock-pin slew | 60 ps at TT | met: 44.7 ps | run 15, signoff |
-| data slew | 320 ps at SS | met: 278.3 ps | run 15, signoff |
+| compute clock at SS, 0.63 V, 100 C | 888.8 ps, setup uncertainty 27 ps | met: setup slack +8.1 ps, routed and extracted | run 16, signoff |
+| hold at SS, TT and FF | 8 ps uncertainty | met: +24.9 ps at SS, +14.8 ps at TT, +6.2 ps at FF | run 16, signoff |
+| fabric clock | 2.5 ns, asynchronous | met at every corner | run 16, signoff |
+| scan shift | 200 MHz on both clocks | setup and hold met; every chain shifts in simulation | run 16, signoff and `make scan-sim` |
+| port registers near the mean clock arrival | 5% of the period (44 ps) | met: 32.7 ps at SS, 26.8 ps at TT, 23.4 ps at FF | run 16, signoff |
+| clock-pin slew | 60 ps at TT | met: 44.7 ps | run 16, signoff |
+| data slew | 320 ps at SS | met: 278.3 ps | run 16, signoff |
 | sustained throughput | at least 1.0 primitive per lane per cycle | 1.0 (`bench_cull_rate`) | bench `test=workload` |
-| latency, descriptor to record | at most 13 cycles | 13 (`bench_latency_cycles`, judged by the goals check) | bench `test=latency`, run 15 |
+| latency, descriptor to record | at most 13 cycles | 13 (`bench_latency_cycles`, judged by the goals check) | bench `test=latency`, run 16 |
 | backlog drain | two records per cycle | 2.0 (`bench_drain_rate`) | bench `test=backpressure` |
-| outline | 1.25:1, long edges west and east, at most 43,600 um2 | 186.966 x 233.168 um (43,594 um2), the frozen outline; 50.2% routed | run 15, signoff and `make figures` |
-| routing layers | M1 to M7 signals, M8 and M9 supply | as set; signoff's routing and drc checks passed | run 15, signoff |
-| static IR drop | at most 2% per rail, 2 mW per macro | 0.89% (6.2 mV) | run 15, signoff |
-| power at full load | estimate | 103.2 mW at TT | run 15, signoff |
-| SLVT share | at most 35% of cells | 0% (LVT only) | run 15, `make figures` |
-| idle standard-cell power | at most 15% of full load | 7.5% empty, 6.9% stalled | run 15, `make figures` |
-| flops behind clock gates | at least 90% | 94.5% | run 15, `make figures` |
-| clock tree (project's bound) | insertion 355.5 ps, skew 88.9 ps | 362.7 ps (listed miss) and 60.2 ps at SS, 242.7 ps and 41.1 ps at FF | run 15, `make figures` |
-| planned size | 100,000 cells at most | 92,077 cells after synthesis with buffers and ties (signoff's `synth_cells`); 103,496 placed at run 13's sign-off, the same after the ECO | runs 13 and 15 |
+| outline | 1.25:1, long edges west and east, at most 43,600 um2 | 186.966 x 233.168 um (43,594 um2), the frozen outline; 50.2% routed | run 16, signoff and `make figures` |
+| routing layers | M1 to M7 signals, M8 and M9 supply | as set; signoff's routing and drc checks passed | run 16, signoff |
+| static IR drop | at most 2% per rail, 2 mW per macro | 0.89% (6.2 mV) | run 16, signoff |
+| power at full load | estimate | 103.2 mW at TT | run 16, signoff |
+| SLVT share | at most 35% of cells | 0% (LVT only) | run 16, `make figures` |
+| idle standard-cell power | at most 15% of full load | 7.5% empty, 6.9% stalled | run 16, `make figures` |
+| flops behind clock gates | at least 90% | 94.5% | run 16, `make figures` |
+| clock tree (project's bound) | insertion 355.5 ps, skew 88.9 ps | 362.7 ps (listed miss) and 60.2 ps at SS, 242.7 ps and 41.1 ps at FF | run 16, `make figures` |
+| planned size | 100,000 cells at most | 92,077 cells after synthesis with buffers and ties (signoff's `synth_cells`); 103,496 placed at run 16's sign-off, as at run 13's | runs 13 and 16 |
 
 Timing, power and IR figures that involve the memories rest on their typical-only models and on 2 mW per macro,
-so they are estimates. Bench figures come from `make bench-check` and the sign-off of run 15; layout and timing
-figures from the sign-off of run 15, recorded in `runs/signoff.csv`; the project's own figures from the scripts
+so they are estimates. Bench figures come from `make bench-check` and the sign-off of run 16; layout and timing
+figures from the sign-off of run 16, recorded in `runs/signoff.csv`; the project's own figures from the scripts
 named. The records in `runs/` give the tool lines behind each figure, and `runs/10-reports.rst` the power split and
 the IR drop map of run 10 (those of runs 12 and 13 were not excerpted).
 
@@ -93,10 +95,11 @@ which builds everything from a clean checkout to GDS (synthesis, scan, floorplan
 the routed ECO, filler cells, GDS), writes the hand-off views, runs the project's own scripts on the final layout,
 each with its bad-input case, and then `signoff run signoff/pcu.toml`, every check in both modes `func` and `shift`
 at SS, TT and FF. Run 13, from a clean checkout of 3b36bf2, took 2 h 13 min on 8 threads up to the finished
-layout, of which 53 min in detailed routing; run 15, resumed in the same clone at the ECO with 1a5c075, took
-1 h 35 min, of which 44 min in the ECO (three checked reroutes) and 14 min for the sign-off itself. When the ECO
-stops, ends a reroute or its check with violations, or runs past `ECO_TIME_LIMIT` (75 min), the router's layout
-goes on unchanged and the step `eco-applied` fails.
+layout, of which 53 min in detailed routing; run 16, resumed in the same clone at the ECO with fa949fa, took
+1 h 36 min, of which 53 min in the ECO (three rounds) and 13 min for the sign-off itself. When a round of the ECO
+stops, ends a reroute or its check with violations that it cannot hand to another attempt, or runs past
+`ECO_TIME_LIMIT` (120 min a round), the layout of the last round that finished goes on (the router's, if none
+did) and the step `eco-applied` fails; so does a last round that still changed nets.
 It is not part of CI. A stage's content stamps hold its input files' paths, so a checkout in another folder
 builds every stage afresh.
 
@@ -108,7 +111,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog, OpenSTA, KLayout's
 | command | does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow, one stage at a time; a stage reruns when its inputs' content changes |
-| `make eco` | on the routed database: port-register gates moved towards the mean clock arrival, long clock leaves split, `repair_design`, setup repair 8 ps over zero and, where it misses, hold repair on extracted parasitics; then the changed nets and their neighbours rerouted in a scratch session with every other net held, copied back, and checked with the router's checker until no violation touches them; it stops on a route or check with violations, and every run starts again from a kept copy of the router's database |
+| `make eco` | on the routed database, in up to three rounds: port-register gates moved towards the mean clock arrival, long clock leaves split, `repair_design`, setup repair 8 ps over zero and, where it misses, hold repair on extracted parasitics; then the changed nets and their neighbours rerouted in a scratch session with every other net held, copied back, and checked with the router's checker until no violation touches them; each later round reads the layout of the round before extracted again and repairs only what that extraction misses, and the rounds end at the first that changes nothing; every run starts again from a kept copy of the router's database |
 | `make handoff` | the hand-off views in `build/handoff/`, listed below |
 | `make handoff-test`, `make handoff-test-bad` | the views timed at a top level against flat timing, and the same check failing on a model with one arc moved by 20 ps |
 | `make bench-check`, `make early-check` | signoff's bench checks, and its early checks on the placed database |
@@ -164,24 +167,28 @@ only when the check fails on it.
 
 ## Open items
 
-* The misses of run 15 in the table at the top. None of them eases a target of the specification.
-* The ECO times its rerouted nets from a placement estimate and does not extract them again, so its repair can
-  fall short: in run 15 it read the setup endpoint at +8.3 ps after two resizes and three pin swaps, and sign-off
-  read -4.4 ps. Its scratch route holds every other net as special wiring, against which the router keeps its
-  spacing but not its corner-spacing rule, so each reroute is followed by the router's checker with every net
-  regular, and the held nets of its violations are rerouted too (three attempts in run 15).
+* The project's miss of run 16 in the table at the top. It eases no target of the specification.
+* While it repairs, the ECO estimates each net that it changes from placement: in run 16 its second round
+  estimated its pin swaps at +14.9 ps and the extraction of its layout read +8.1 ps. The rounds make up for that
+  from extraction, but a round's repair still aims from the estimate. Its scratch route holds every other net as
+  special wiring, against which the router keeps its spacing but not its corner-spacing rule, so each reroute is
+  followed by the router's checker with every net regular, and the held nets of its violations are rerouted too.
+  Since run 16 the checker runs over boxes around the rerouted wiring rather than over each net's extent, and the
+  held net of a violation that the router itself leaves is rerouted as well (commits 34164f9 and 10af274); neither
+  has run in a `make signoff`.
 * The clock tree misses the project's insertion bound at SS (362.7 ps against 355.5 ps); its skew bound is met
   (60.2 ps). The Clock tree section of the specification says what limits the insertion. A double-width trunk took
   about 40 ps off at the tree stage, but the router could not clear its rect-only violations (run 11). The latest
   registers at SS are 19 free groups behind two stand-in BUFx4f. The ECO can take them to earlier points of their
-  trees (`ECO_INSERTION_LIMIT_PS`, left empty): on run 13's layout a limit of 350 ps moved 23 branches, at the cost
-  of 60 hold buffers and a reroute of 1,234 nets, which was stopped for memory beside a sign-off run and has not
-  been tried in a `make signoff`.
+  trees in its first round (`ECO_INSERTION_LIMIT_PS`, left empty): in a study on run 13's layout a limit of 350 ps
+  moved 22 branches and one leaf gate, at the cost of 60 hold buffers and a reroute of 606 nets; its check found 69
+  violations with held nets and its second route ended on one, which led to the two commits above. It has not run
+  in a `make signoff`.
 * The output registers' leaf gates take their enable from `rast_ready`, 400 ps into the cycle, along the east edge;
   their gating checks are the closest setup paths (run 11 missed them before routing), and moving the gate copies'
   clock later moves the output registers against the port window.
 * The fabric clock's builder no longer balances its gated and ungated registers: 85.7 ps of skew at SS against a
-  bound of 250 ps (run 15).
+  bound of 250 ps (run 16).
 * Mutant 95, a lost reset on lane 0's stage-8 valid bit, survives. The reset synchronizer holds the internal reset
   for at least two edges (and the interface asks for 16 ns, at least 18 edges), and two edges flush that bit, so
   no input sequence that the specification allows can show it.
