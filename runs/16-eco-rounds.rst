@@ -99,8 +99,12 @@ the project's clock tree script, which reads 362.7 ps of insertion at SS against
      - 7.5% and 6.9%; 94.5%
      - 7.5% and 6.9%; 94.5%
 
-``runs/signoff.csv`` holds the figures of ``signoff run signoff/pcu.toml --record`` on this layout. The layout
-picture is ``doc/layout.png`` (``make picture`` on the final database).
+``signoff run signoff/pcu.toml --record`` on the same layout and pending list then wrote ``runs/signoff.csv``::
+
+   SIGNOFF PASS pcu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Against run 15's record only the setup slack (-0.004387 to +0.008092 ns) and the wire length (724,186 to
+724,187 um) moved. The layout picture is ``doc/layout.png`` (``make picture`` on the final database).
 
 The ECO's check, and moving late branches
 -----------------------------------------

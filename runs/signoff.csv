@@ -17,7 +17,7 @@ pcu,hold_slack_ns,0.006165
 pcu,max_delays_ns,9.27192
 pcu,period_ns,0.8888
 pcu,power_mw,103.224
-pcu,setup_slack_ns,-0.004387
+pcu,setup_slack_ns,0.008092
 pcu,synth_cells,92077
 pcu,timed_endpoints,57579
-pcu,wire_length_um,724186
+pcu,wire_length_um,724187
