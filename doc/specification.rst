@@ -329,7 +329,9 @@ reads 373.8 ps of insertion and 71.3 ps of skew at SS, 251.2 ps and 49.6 ps at F
 SS; run 10: 449.5 and 114.2 ps). Its latest registers at SS are the output registers of one leaf gate copy on the
 free clock, behind the region's two stand-in BUFx4f. The ECO moves that leaf to an earlier point of the free
 clock, and on the layouts of runs 14, 15 and 16 the script reads 362.7 ps and 60.2 ps at SS, 242.7 ps and 41.1 ps at
-FF. The latest registers are then 19 free groups behind the same two stand-ins.
+FF. The latest registers are then 19 free groups behind the same two stand-ins. In run 17 the ECO took 22 of
+those groups and one leaf gate to earlier points of their trees, every branch estimated under 350 ps, with 60 hold
+buffers, but its reroute did not finish clean and the layout was not written (``runs/17-late-branches.rst``).
 
 Test
 ----

@@ -460,7 +460,7 @@ proc route_held {names attempt route_dir} {
     if {![llength $others]} {
       error "$pins, none of them with a held net"
     }
-    puts "eco: $pins, with [expr {[llength $others] - 1}] held nets"
+    puts "$pins, with [expr {[llength $others] - 1}] held nets"
     return $others
   }
   if {[llength $pins]} {

@@ -203,5 +203,17 @@ hold repair. Overflow is from a global route, where one was run.
      - 8,065 + 276
      - 103,496 (signoff's placed cells)
      - ECO rounds, each reading the last round's layout extracted; only the project's insertion bound open
+   * - 17
+     - run 13's clone resumed at the ECO with a75ae62 (``make signoff``, stopped by hand after the ECO)
+     - ECO stopped in its first round at the fourth check, on a violation between two rerouted nets; router's layout went on
+     - not run
+     - not run
+     - not run
+     - 0
+     - 80 two-net markers in the ECO's fourth check
+     - not measured
+     - 8,065 + 276 (60 more in the ECO, not applied)
+     - run 13's
+     - late branches moved for the insertion bound (fourth attempt); 606 to 709 nets rerouted in four attempts
 
 From run 06 on, timing is signoff's or OpenROAD's with propagated clocks, as each row says.

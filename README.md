@@ -16,14 +16,15 @@ unchanged, so only the ECO and what follows reran (1 h 36 min). Its own sign-off
 passed` (`runs/16-eco-rounds.rst`); the clone has no locked limits beside it, so `lock` was judged by `signoff run
 --only lock` in the project's checkout, and passed. `make signoff` itself ended with 11 of its 12 steps passed:
 the project's clock tree script misses its own insertion bound, which is not a limit of the specification. The
-ECO's check boxes and its reroute of held nets after the router's own violations came after fa949fa and have not
-run in a `make signoff`. Release 1.0 (commit 7c53088, tagged `v1.0`, run 10) is still the latest release, and its
+ECO's check boxes and its reroute of held nets after the router's own violations came after fa949fa; run 17,
+which added them and moved late clock branches for the insertion bound, stopped in the ECO's first round and was
+ended by hand (`runs/17-late-branches.rst`). Release 1.0 (commit 7c53088, tagged `v1.0`, run 10) is still the latest release, and its
 hand-off views are those that `doc/integration.rst` describes; `signoff run --release` was not run. The pending
 list has no signoff row and no 'tool:' reason.
 
 | pending row | run 16 figure | cause |
 |---|---|---|
-| `clock_insertion_slow` (project) | 362.7 ps at SS against 355.5 ps; 242.7 ps at FF passes | distance from the south-edge pin and two gate levels, trunk at normal width; three trees tried (runs 10, 12, 13); moving the late branches in the ECO (a study on run 13's layout) brought 60 hold buffers and a reroute of 606 nets, and has not run in a `make signoff` |
+| `clock_insertion_slow` (project) | 362.7 ps at SS against 355.5 ps; 242.7 ps at FF passes | distance from the south-edge pin and two gate levels, trunk at normal width; three trees tried (runs 10, 12, 13); moving the late branches in the ECO (run 17) brought 60 hold buffers and a reroute of 606 to 709 nets, and the ECO stopped in its fourth check |
 
 Closed since run 15: setup at SS (+8.1 ps, run 15: -4.4 ps), by ECO rounds that read each round's layout extracted
 again. Closed since run 13: the port window (32.7 ps at SS, limit 44.4 ps) and the routed ECO, which reroutes with
@@ -174,16 +175,18 @@ only when the check fails on it.
   special wiring, against which the router keeps its spacing but not its corner-spacing rule, so each reroute is
   followed by the router's checker with every net regular, and the held nets of its violations are rerouted too.
   Since run 16 the checker runs over boxes around the rerouted wiring rather than over each net's extent, and the
-  held net of a violation that the router itself leaves is rerouted as well (commits 34164f9 and 10af274); neither
-  has run in a `make signoff`.
+  held net of a violation that the router itself leaves is rerouted as well (commits 34164f9 and 10af274); both
+  ran in run 17 and did their part, but that run's ECO stopped, and neither has run in a `make signoff` that
+  finished. A violation between two rerouted nets stops the ECO: in run 17 the router wrote an 18 x 14 nm patch
+  that its own count of zero left out and the checker found.
 * The clock tree misses the project's insertion bound at SS (362.7 ps against 355.5 ps); its skew bound is met
   (60.2 ps). The Clock tree section of the specification says what limits the insertion. A double-width trunk took
   about 40 ps off at the tree stage, but the router could not clear its rect-only violations (run 11). The latest
   registers at SS are 19 free groups behind two stand-in BUFx4f. The ECO can take them to earlier points of their
-  trees in its first round (`ECO_INSERTION_LIMIT_PS`, left empty): in a study on run 13's layout a limit of 350 ps
-  moved 22 branches and one leaf gate, at the cost of 60 hold buffers and a reroute of 606 nets; its check found 69
-  violations with held nets and its second route ended on one, which led to the two commits above. It has not run
-  in a `make signoff`.
+  trees in its first round (`ECO_INSERTION_LIMIT_PS`, left empty). In run 17 a limit of 350 ps moved 22 branches
+  and one leaf gate, at the cost of 60 hold buffers and a reroute of 606 nets, which grew to 709 over four
+  attempts as held neighbours of violations joined it (69, then 35 violations with held nets); the fourth check
+  stopped the ECO on the patch above, and the router's layout went on.
 * The output registers' leaf gates take their enable from `rast_ready`, 400 ps into the cycle, along the east edge;
   their gating checks are the closest setup paths (run 11 missed them before routing), and moving the gate copies'
   clock later moves the output registers against the port window.
