@@ -454,13 +454,13 @@ proc route_held {names attempt route_dir} {
       error $pins
     }
     # The router cannot move held wiring, so where it ends with violations between a rerouted net
-    # and a held one, the held net is rerouted too, as after the check. A violation of rerouted
-    # nets alone, or with a supply, stops the ECO.
+    # and a held one, the held net is rerouted too, as after the check. Rerouted nets of a violation
+    # between them alone are routed afresh; a violation with a supply stops the ECO.
     set others [rerouted_violations $::env(ECO_ROUTE_DRC) $names]
     if {![llength $others]} {
-      error "$pins, none of them with a held net"
+      error "$pins, none of them between two signal nets"
     }
-    puts "$pins, with [expr {[llength $others] - 1}] held nets"
+    puts "$pins, between [expr {[llength $others] - 1}] nets to route again"
     return $others
   }
   if {[llength $pins]} {
@@ -523,9 +523,12 @@ proc reroute {names route_dir bins bin margin} {
       error "eco: violations or pins without access point left after five attempts: $found"
     }
     if {[lindex $found 0] eq "violations"} {
-      # The other net of each violation is rerouted too, so that the router sees both.
+      # The other net of each violation is rerouted too, so that the router sees both; a rerouted
+      # net named here, in a violation of rerouted nets alone, loses its wiring and is routed afresh.
       set more [lsort -unique [lrange $found 1 end]]
-      puts "eco: [llength $more] nets beside violations at the rerouted nets are rerouted as well"
+      set afresh [llength [lmap name $more {expr {$name in $names ? $name : [continue]}}]]
+      puts "eco: [expr {[llength $more] - $afresh}] nets beside violations at the rerouted nets are rerouted as\
+        well, and $afresh rerouted nets afresh"
       foreach name $more {
         destroy_wire $name
       }

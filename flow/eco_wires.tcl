@@ -268,8 +268,14 @@ proc rerouted_violations {report names} {
     set ours [lmap net $nets {expr {[dict exists $rerouted $net] ? $net : [continue]}}]
     if {![llength $ours]} continue
     set theirs [lmap net $nets {expr {[dict exists $rerouted $net] ? [continue] : $net}}]
-    if {![llength $theirs] || [llength [lsearch -all -inline -regexp $theirs {^(VDD|VSS)$}]]} {
+    if {[llength [lsearch -all -inline -regexp $theirs {^(VDD|VSS)$}]]} {
       error "eco: a violation at a rerouted net that rerouting another signal net cannot clear:$sources"
+    }
+    # Between rerouted nets alone, the nets are named so that the caller removes their wiring and
+    # they are routed afresh: in run 17 the router left such a violation at a patch of its own that
+    # its count did not include.
+    if {![llength $theirs]} {
+      set theirs $ours
     }
     lappend others {*}$theirs
   }

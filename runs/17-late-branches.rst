@@ -67,8 +67,9 @@ nets of its violations, and their reroute meets new held neighbours.
 What next
 ---------
 
-A violation between two rerouted nets could have both nets' wiring removed and routed afresh in the next attempt,
-in place of stopping the ECO. That is not written. ``ECO_INSERTION_LIMIT_PS`` is empty again in the flow.
+After this run, a violation between two rerouted nets has both nets' wiring removed, and they are routed afresh in
+the next attempt, in place of stopping the ECO (``make eco-copy-test`` has the case); that has not run on a layout.
+``ECO_INSERTION_LIMIT_PS`` is empty again in the flow.
 
 .. list-table:: Runs 16 and 17
    :header-rows: 1

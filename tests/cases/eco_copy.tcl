@@ -5,8 +5,8 @@
 # same DEF and must have the same shapes; from a DEF with one via left out, or with a net that the
 # DEF does not have, the copy must fail. Route logs that end with violations, give no count, or
 # stop without a pin to blame must fail the verdict, and a checker's violation between a rerouted
-# net and a supply must fail the check. The checker's boxes must cover every grown shape of the
-# net, and a shape outside them must be found.
+# net and a supply must fail the check, while one between two rerouted nets names both. The
+# checker's boxes must cover every grown shape of the net, and a shape outside them must be found.
 
 source [file join [file dirname [file normalize [info script]]] .. .. flow eco_wires.tcl]
 
@@ -107,6 +107,16 @@ expect "check that names a held net beside a rerouted one" 1 {
   }
 }
 expect "check with a rerouted net against a supply" 0 {rerouted_violations $work/check_supply.rpt {n1}}
+write_file $work/check_rerouted.rpt {violation type: Lef58EolKeepOut
+	srcs: net:n1 net:n2
+	bbox = (50.6340, 223.4340) - (50.6520, 223.4340) on Layer M3
+}
+expect "check that names two rerouted nets, to be routed afresh" 1 {
+  set found [rerouted_violations $work/check_rerouted.rpt {n1 n2}]
+  if {$found ne {violations n1 n2}} {
+    error "found $found"
+  }
+}
 expect "route with no violations" 1 {
   if {[llength [route_verdict "\[INFO DRT-0199\]   Number of violations = 25.\n\[INFO DRT-0199\]   Number of violations = 0." 0]]} {
     error "pins returned"

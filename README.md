@@ -177,8 +177,9 @@ only when the check fails on it.
   Since run 16 the checker runs over boxes around the rerouted wiring rather than over each net's extent, and the
   held net of a violation that the router itself leaves is rerouted as well (commits 34164f9 and 10af274); both
   ran in run 17 and did their part, but that run's ECO stopped, and neither has run in a `make signoff` that
-  finished. A violation between two rerouted nets stops the ECO: in run 17 the router wrote an 18 x 14 nm patch
-  that its own count of zero left out and the checker found.
+  finished. A violation between two rerouted nets stopped run 17's ECO, at an 18 x 14 nm patch that the router
+  wrote and its own count of zero left out; since then both nets of such a violation are routed afresh in the
+  next attempt, which has not run yet.
 * The clock tree misses the project's insertion bound at SS (362.7 ps against 355.5 ps); its skew bound is met
   (60.2 ps). The Clock tree section of the specification says what limits the insertion. A double-width trunk took
   about 40 ps off at the tree stage, but the router could not clear its rect-only violations (run 11). The latest
