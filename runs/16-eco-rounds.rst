@@ -129,4 +129,8 @@ and a held one, ``_033864_``, which stopped the ECO: the scratch route now ends 
 of each violation that it leaves is rerouted in the next attempt (commit 10af274). Neither change has run in a
 ``make signoff`` yet; run 16's ECO used the check of run 15.
 
-Not run: ``signoff run --release``.
+``signoff run signoff/pcu.toml --release`` on the same layout, after the closing run::
+
+   SIGNOFF PASS pcu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+No release was cut from it: the integration guide describes release 1.0's views (run 10).

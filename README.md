@@ -18,8 +18,9 @@ passed` (`runs/16-eco-rounds.rst`); the clone has no locked limits beside it, so
 the project's clock tree script misses its own insertion bound, which is not a limit of the specification. The
 ECO's check boxes and its reroute of held nets after the router's own violations came after fa949fa; run 17,
 which added them and moved late clock branches for the insertion bound, stopped in the ECO's first round and was
-ended by hand (`runs/17-late-branches.rst`). Release 1.0 (commit 7c53088, tagged `v1.0`, run 10) is still the latest release, and its
-hand-off views are those that `doc/integration.rst` describes; `signoff run --release` was not run. The pending
+ended by hand (`runs/17-late-branches.rst`). `signoff run --release` on run 16's layout also ended
+`SIGNOFF PASS pcu: 28 passed`, but no release was cut: release 1.0 (commit 7c53088, tagged `v1.0`, run 10) is still
+the latest, and its hand-off views are those that `doc/integration.rst` describes. The pending
 list has no signoff row and no 'tool:' reason.
 
 | pending row | run 16 figure | cause |
