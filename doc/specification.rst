@@ -552,13 +552,13 @@ three rounds. The first round moves port-register gates towards the mean clock a
 leaves, then repairs slew, setup (8 ps over zero) and, where it misses, hold. We reroute only the nets that it
 changed, the nets of the cells within 0.2 um of a new or moved cell, and the nets whose M1 or M2 wires pass within
 0.1 um of one. The router runs in a scratch session on the patched layout written as DEF, in which every other net
-is held as fixed special wiring with its vias and patches, so it can move nothing else. Their wiring is then
-copied back and compared shape by shape. Against held wiring the router keeps its spacing but not its
-corner-spacing rule (run 14), so the router's checker then runs around each rerouted net's wiring with every net
-regular, and the held net of each violation is rerouted as well; so is the held net of a violation that the
-router itself leaves, and where both nets of a violation are rerouted ones, both are routed afresh (run 17 stopped
-on such a violation, at a patch that the router wrote and did not count). In the ECO's own session the router reworked untouched nets over the whole die, about
-12 minutes a pass, and ended runs 12 and 13 with violations. While it repairs, the ECO estimates each net that
-it changes from placement, and in run 15 it read its one setup endpoint at +8.3 ps where sign-off's extraction
-read -4.4 ps. So each round's layout is extracted again, and the next round repairs only what that extraction
-still misses; the rounds end at the first that changes nothing (run 16).
+is held as fixed special wiring with its vias and patches, so it can move nothing else. Their wiring is then copied
+back and compared shape by shape. Against held wiring the router keeps its spacing but not its corner-spacing rule
+(run 14), so the router's checker then runs around each rerouted net's wiring with every net regular, and the held
+net of each violation is rerouted as well; so is the held net of a violation that the router itself leaves, and
+where both nets of a violation are rerouted ones, both are routed afresh (run 17 stopped on such a violation, at a
+patch that the router wrote and did not count). In the ECO's own session the router reworked untouched nets over
+the whole die, about 12 minutes a pass, and ended runs 12 and 13 with violations. While it repairs, the ECO
+estimates each net that it changes from placement, and in run 15 it read its one setup endpoint at +8.3 ps where
+sign-off's extraction read -4.4 ps. So each round's layout is extracted again, and the next round repairs only what
+that extraction still misses; the rounds end at the first that changes nothing (run 16).
