@@ -68,8 +68,21 @@ What next
 ---------
 
 After this run, a violation between two rerouted nets has both nets' wiring removed, and they are routed afresh in
-the next attempt, in place of stopping the ECO (``make eco-copy-test`` has the case); that has not run on a layout.
-``ECO_INSERTION_LIMIT_PS`` is empty again in the flow.
+the next attempt, in place of stopping the ECO (commit f62c8b3; ``make eco-copy-test`` has the case). The same first
+round with that commit, run alone on run 13's layout at 8 threads outside ``make signoff``, went as run 17 through
+the fourth check, which then named 12 held nets and the 2 rerouted nets of that violation, and stopped at the
+fifth::
+
+   eco: the check found 15 violations at the rerouted nets
+   eco: 12 nets beside violations at the rerouted nets are rerouted as well, and 2 rerouted nets afresh
+   eco_route (5): eco_route: wiring of 721 nets written
+   eco: the check found 12 violations at the rerouted nets
+   Error: eco.tcl, 561 eco: violations or pins without access point left after five attempts: ...
+
+So the checked reroute of some 700 nets among held wiring converges too slowly for five attempts (69, 35, 15, 12
+violations with held nets), and the way to the insertion bound through this ECO needs fewer rerouted nets or a
+route that keeps the corner and end-of-line rules against held wiring. ``ECO_INSERTION_LIMIT_PS`` is empty again
+in the flow.
 
 .. list-table:: Runs 16 and 17
    :header-rows: 1

@@ -188,7 +188,10 @@ only when the check fails on it.
   trees in its first round (`ECO_INSERTION_LIMIT_PS`, left empty). In run 17 a limit of 350 ps moved 22 branches
   and one leaf gate, at the cost of 60 hold buffers and a reroute of 606 nets, which grew to 709 over four
   attempts as held neighbours of violations joined it (69, then 35 violations with held nets); the fourth check
-  stopped the ECO on the patch above, and the router's layout went on.
+  stopped the ECO on the patch above, and the router's layout went on. The same round with those two nets routed
+  afresh, run alone outside `make signoff`, stopped after its fifth attempt with 12 violations left (15 at the
+  fourth), so this way to the bound needs fewer rerouted nets or a route that keeps those rules against held
+  wiring.
 * The output registers' leaf gates take their enable from `rast_ready`, 400 ps into the cycle, along the east edge;
   their gating checks are the closest setup paths (run 11 missed them before routing), and moving the gate copies'
   clock later moves the output registers against the port window.
