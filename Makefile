@@ -18,7 +18,7 @@ help:
 	@echo "make bench-check  signoff's lock, design, bench, coverage and mutant checks"
 	@echo "make early-check  signoff's early checks on the placed database"
 	@echo "make cases        regenerate tests/cases from the reference model"
-	@echo "make eco-copy-test  the ECO's wiring copy and route verdict on good and bad inputs"
+	@echo "make eco-copy-test  the ECO's wiring copy, route verdict and clock tree SLVT swap on good and bad inputs"
 
 test:
 	bash scripts/run_checks.sh

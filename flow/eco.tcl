@@ -28,6 +28,24 @@ source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# fill
+# With SLVT loaded the platform lists SLVT fillers as well; the fill stays LVT, as the router's was.
+set fill_cells [lsearch -all -inline -glob $::env(FILL_CELLS) *_ASAP7_75t_L]
+if {![llength $fill_cells]} {
+  error "eco: no LVT filler among FILL_CELLS ($::env(FILL_CELLS))"
+}
+
+# clock tree threshold voltage
+# Every buffer and gate of the clk tree takes its SLVT twin (flow/eco_vt.tcl), before the
+# parasitics and the SDC are read, so that the port budgets count from the new mean arrival. The
+# twin has the LVT cell's outline and pins, so the swap reroutes nothing, and the nets on these
+# cells count as unchanged below. The tree builder's LVT tree reached 362.7 ps at SS in runs 14 to
+# 16 against the project's bound of 355.5 ps; runs/18-slvt-clock-tree.rst has the study on run
+# 16's layout and the run. The repair below does not use SLVT (DONT_USE_CELLS).
+source $::eco_dir/eco_vt.tcl
+set vt_counts [clock_tree_to_slvt clk]
+puts "eco: [count_total $vt_counts] clk tree cells take their SLVT twins ([dict size $vt_counts] masters: $vt_counts)"
+
 # parasitics
 # The kit has one rule set, so each corner reads the same extraction.
 foreach corner $corners {
@@ -186,6 +204,10 @@ if {$round == 1} {
     }
     puts "eco: $count registers of $leaf_name on $split at $centre um"
   }
+
+  # The buffers that this round added to the clk tree take SLVT too.
+  set vt_counts [clock_tree_to_slvt clk]
+  puts "eco: [count_total $vt_counts] clk tree cells added in this round take their SLVT twins"
 }
 
 # repair
@@ -236,7 +258,7 @@ set changed_count [llength $changed]
 if {$changed_count == 0} {
   puts "eco: the repair changed nothing, so the routed layout goes on unchanged"
   log_cmd global_route -end_incremental
-  filler_placement $::env(FILL_CELLS)
+  filler_placement $fill_cells
   global_connect
   check_placement
   write_db $::env(ECO_OUTPUT_DB)
@@ -577,7 +599,7 @@ if {[repair_antennas]} {
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_${round}_antennas.log
 
 # fill
-filler_placement $::env(FILL_CELLS)
+filler_placement $fill_cells
 global_connect
 check_placement
 write_db $::env(ECO_OUTPUT_DB)

@@ -12,10 +12,12 @@ FINAL_SPEF ?= $(FIGURES_RESULTS)/6_final.spef
 FIGURES_PLACED_ODB ?= $(FIGURES_RESULTS)/3_place.odb
 FIGURES_SDC := $(FIGURES_ROOT)/constraints/pcu.sdc
 
-# Liberty sets as the platform builds them from the flow's settings
+# Liberty sets as the platform builds them from the flow's settings, with the threshold voltages
+# of the ECO and the stages after it (flow/threshold.mk)
+include $(FIGURES_ROOT)/flow/threshold.mk
 FIGURES_PLATFORM := $(FLOW_HOME)/platforms/asap7
 figures_platform = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(FIGURES_ROOT)/flow/config.mk \
-  -f $(FIGURES_PLATFORM)/config.mk PLATFORM_DIR=$(FIGURES_PLATFORM) \
+  -f $(FIGURES_PLATFORM)/config.mk PLATFORM_DIR=$(FIGURES_PLATFORM) ASAP7_USE_VT='$(LATE_VT)' \
   --eval 'figures-print: ; @echo $$($(1)) $$(ADDITIONAL_LIBS)' figures-print)
 FIGURES_SLOW_LIBS = $(call figures_platform,WC_NLDM_LIB_FILES)
 FIGURES_FAST_LIBS = $(call figures_platform,BC_NLDM_LIB_FILES)

@@ -20,6 +20,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=8 \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
+# the ECO and the stages after it, with the SLVT views beside LVT (flow/threshold.mk)
+include $(PCU_ROOT)/flow/threshold.mk
+ORFS_LATE = $(ORFS) ASAP7_USE_VT='$(LATE_VT)' DONT_USE_CELLS='$(FLOW_DONT_USE) *_ASAP7_75t_SL'
+
 # Each stage reruns when the content of its inputs changes: a stamp holds their hash and is
 # rewritten only when the hash moves. A stage reads only its own sections of config.mk.
 define content_stamp
@@ -39,7 +43,7 @@ CTS_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl clock_tree.tcl post_cts
   scan_reorder.tcl)
 ROUTE_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl global_route.tcl)
 ECO_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl eco_extract.tcl eco.tcl eco_route.tcl eco_check.tcl eco_wires.tcl \
-  eco_ports.tcl \
+  eco_ports.tcl eco_vt.tcl \
   clock_nets.tcl port_registers.tcl) \
   $(PCU_ROOT)/constraints/pcu.sdc
 
@@ -73,7 +77,7 @@ $(FLOW_WORK)/stamps/route: FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),libraries|routing)
 
 $(FLOW_WORK)/stamps/eco: FORCE
-	$(call content_stamp,$(ECO_INPUTS),libraries|eco)
+	$(call content_stamp,$(ECO_INPUTS),libraries|eco,$(LATE_VT))
 
 # synthesis
 $(FLOW_WORK)/synth.done: $(FLOW_WORK)/stamps/synth
@@ -136,14 +140,14 @@ $(FLOW_RESULTS)/5_3_route_unfixed.odb: $(FLOW_WORK)/route.done
 ECO_TIME_LIMIT ?= 120m
 ECO_ROUNDS ?= 3
 $(FLOW_WORK)/eco.done: $(FLOW_RESULTS)/5_3_route_unfixed.odb $(FLOW_WORK)/stamps/eco
-	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	$(ORFS_LATE) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_EXTRACT_DB=$(FLOW_RESULTS)/5_3_route_unfixed.odb ECO_EXTRACT_SPEF=$(FLOW_OBJECTS)/5_4_eco_unfixed.spef
 	@rm -f $(FLOW_RESULTS)/5_5_eco_*.odb $(FLOW_RESULTS)/5_5_eco_*.odb.rerouted $(FLOW_OBJECTS)/5_5_eco_*.spef
 	db=$(FLOW_RESULTS)/5_3_route_unfixed.odb; spef=$(FLOW_OBJECTS)/5_4_eco_unfixed.spef; \
 	status="not applied: no round ran"; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  out=$(FLOW_RESULTS)/5_5_eco_$$round.odb; \
-	  timeout --kill-after=60 $(ECO_TIME_LIMIT) $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco.tcl \
+	  timeout --kill-after=60 $(ECO_TIME_LIMIT) $(ORFS_LATE) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco.tcl \
 	    RUN_LOG_NAME_STEM=5_5_eco_$$round ECO_ROUND=$$round ECO_INPUT_DB=$$db ECO_INPUT_SPEF=$$spef ECO_OUTPUT_DB=$$out; \
 	  code=$$?; \
 	  if [ $$code -eq 124 ] || [ $$code -eq 137 ]; then \
@@ -155,7 +159,7 @@ $(FLOW_WORK)/eco.done: $(FLOW_RESULTS)/5_3_route_unfixed.odb $(FLOW_WORK)/stamps
 	  if [ "$$(cat $$out.rerouted)" = 0 ]; then status=applied; break; fi; \
 	  status="not applied: round $$round of $(ECO_ROUNDS) still rerouted $$(cat $$out.rerouted) nets"; \
 	  spef=$(FLOW_OBJECTS)/5_5_eco_$$round.spef; \
-	  $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_$${round}_extract \
+	  $(ORFS_LATE) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_$${round}_extract \
 	    ECO_EXTRACT_DB=$$out ECO_EXTRACT_SPEF=$$spef || { status="not applied: the extraction of round $$round stopped"; break; }; \
 	done; \
 	echo "$$status" > $(FLOW_WORK)/eco.status; \
@@ -166,16 +170,19 @@ $(FLOW_WORK)/eco.done: $(FLOW_RESULTS)/5_3_route_unfixed.odb $(FLOW_WORK)/stamps
 
 # final report, netlist, parasitics and GDS
 $(FLOW_WORK)/finish.done: $(FLOW_WORK)/eco.done
-	$(ORFS) do-finish
-	$(ORFS) do-gds
+	$(ORFS_LATE) do-finish
+	$(ORFS_LATE) do-gds
 	@touch $@
 
-# The ECO's copy of rerouted wiring and its reading of the router's log, on good and bad inputs:
-# the copy must fail without a via or a patch, and the verdict on a route with violations.
+# The ECO's copy of rerouted wiring, its reading of the router's log and its swap of the clock tree
+# to SLVT, on good and bad inputs: the copy must fail without a via or a patch, the verdict on a
+# route with violations, and the swap without the SLVT LEF.
 eco-copy-test:
 	@mkdir -p $(FLOW_BUILD)/eco-copy
 	ECO_COPY_WORK=$(FLOW_BUILD)/eco-copy PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -exit $(PCU_ROOT)/tests/cases/eco_copy.tcl
+	ECO_COPY_WORK=$(FLOW_BUILD)/eco-copy PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -exit $(PCU_ROOT)/tests/cases/eco_vt.tcl
 
 check-floorplan: $(FLOW_WORK)/place.done
 	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_6_check_floorplan \

@@ -1,0 +1,96 @@
+# The ECO's swap of the clk tree to SLVT, on good and bad inputs: run by make eco-copy-test with
+# openroad -no_init -exit.
+#
+# A design of a clock buffer, a clock gate, a flop and a data buffer is read from DEF with the
+# LVT cells alone. Without the SLVT LEF among ADDITIONAL_LEFS the swap must fail. With it, the
+# clock buffer and the gate must take their SLVT twins and the flop and the data buffer must stay
+# LVT; a second swap must change nothing. The outline and pin comparison must find a twin equal
+# and another cell different.
+
+source [file join [file dirname [file normalize [info script]]] .. .. flow eco_vt.tcl]
+
+set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
+set work $::env(ECO_COPY_WORK)
+file mkdir $work
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+set design {VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN eco_vt ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10000 10000 ) ;
+COMPONENTS 4 ;
+    - u_root BUFx4f_ASAP7_75t_L + PLACED ( 1080 1080 ) N ;
+    - u_gate ICGx5_ASAP7_75t_L + PLACED ( 2160 1080 ) N ;
+    - u_ff DFFHQNx1_ASAP7_75t_L + PLACED ( 5400 1080 ) N ;
+    - u_data BUFx2_ASAP7_75t_L + PLACED ( 8640 1080 ) N ;
+END COMPONENTS
+PINS 1 ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL ;
+END PINS
+NETS 4 ;
+    - clk ( PIN clk ) ( u_root A ) + USE SIGNAL ;
+    - c1 ( u_root Y ) ( u_gate CLK ) + USE SIGNAL ;
+    - c2 ( u_gate GCLK ) ( u_ff CLK ) + USE SIGNAL ;
+    - q ( u_ff QN ) ( u_data A ) + USE SIGNAL ;
+END NETS
+END DESIGN
+}
+
+set handle [open $work/eco_vt.def w]
+puts -nonewline $handle $design
+close $handle
+read_def $work/eco_vt.def
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set failures 0
+proc expect {name should_pass script} {
+  set failed [catch {uplevel 1 $script} result]
+  if {$failed == !$should_pass} {
+    puts "eco-vt: $name: [expr {$should_pass ? "passed" : "failed"}], as it must ($result)"
+  } else {
+    puts "eco-vt: $name: [expr {$should_pass ? "failed" : "passed"}], which it must not ($result)"
+    incr ::failures
+  }
+}
+
+proc masters {} {
+  lmap name {u_root u_gate u_ff u_data} {[[[ord::get_db_block] findInst $name] getMaster] getName}
+}
+
+proc same {got wanted} {
+  if {$got ne $wanted} {
+    error "got {$got}, wanted {$wanted}"
+  }
+  return $got
+}
+
+set ::env(ADDITIONAL_LEFS) $platform/lef/fakeram7_64x256.lef
+expect "tree cells found" 1 {same [lsort [lmap inst [clock_tree_cells clk] {$inst getName}]] {u_gate u_root}}
+expect "swap without the SLVT LEF" 0 {clock_tree_to_slvt clk}
+expect "masters after the failed swap" 1 {same [masters] \
+  {BUFx4f_ASAP7_75t_L ICGx5_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L BUFx2_ASAP7_75t_L}}
+
+set ::env(ADDITIONAL_LEFS) [list $platform/lef/fakeram7_64x256.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+expect "swap with the SLVT LEF" 1 {same [clock_tree_to_slvt clk] {BUFx4f_ASAP7_75t_L 1 ICGx5_ASAP7_75t_L 1}}
+expect "masters after the swap" 1 {same [masters] \
+  {BUFx4f_ASAP7_75t_SL ICGx5_ASAP7_75t_SL DFFHQNx1_ASAP7_75t_L BUFx2_ASAP7_75t_L}}
+expect "second swap" 1 {same [clock_tree_to_slvt clk] {}}
+proc same_shapes {first second} {
+  set db [ord::get_db]
+  if {[master_shapes [$db findMaster $first]] ne [master_shapes [$db findMaster $second]]} {
+    error "$first and $second differ in outline, pins or obstructions"
+  }
+  return "$first and $second have the same outline, pins and obstructions"
+}
+
+expect "twin's shapes" 1 {same_shapes ICGx5_ASAP7_75t_SL ICGx5_ASAP7_75t_L}
+expect "another cell's shapes" 0 {same_shapes BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_L}
+
+if {$failures} {
+  error "eco-vt: $failures cases went the wrong way"
+}
+puts "eco-vt: every case went as it must"
