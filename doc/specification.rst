@@ -309,6 +309,17 @@ The leaf gate copies take the clock about 40 ps ahead of their registers. Where 
 for the output registers behind ``rast_ready``, that is the margin the gate's setup check loses against a
 register's.
 
+The tree is built, placed and routed in LVT, as every other cell is up to detailed routing. The routed ECO then
+gives each buffer, inverter and gate of the ``clk`` tree its SLVT twin (``flow/eco_vt.tcl``): in the kit's LEF the
+twin has the LVT cell's outline, pins and obstructions and differs only in its threshold implants, so the swap
+moves no pin and changes no wire. That is 1,822 cells, under 2% of the standard cells against the specification's
+bound of 35% SLVT. The swap comes before the ECO reads its timing, so that the port budgets count from the new mean
+arrival. The ECO's own repair keeps to LVT, and its fill takes SLVT fillers in the gaps beside SLVT cells, as
+the detailed placer requires. The fabric clock's tree stays LVT. On run 16's layout with
+its extraction, the swap took the ``clk`` registers' arrivals at SS from 302.5 to 362.7 ps to 260.2 to 313.1 ps,
+setup at SS from +8.1 to +14.4 ps and hold at FF from +6.2 to +8.2 ps; the tree's power at typical activity rose
+by about a seventh (``runs/18-slvt-clock-tree.rst``).
+
 The flow's clock nets are routed on M4 to M7 and estimated on M5 (19.3 ohm/um and 0.17 fF/um). The six trunk nets,
 from the root to the quadrant buffers, carry a non-default rule of twice the spacing. The root's wire to the centre
 is about 150 um and each quadrant's about 100 um. Twice the width as well would halve their resistance, and took

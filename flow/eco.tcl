@@ -29,10 +29,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # fill
-# With SLVT loaded the platform lists SLVT fillers as well; the fill stays LVT, as the router's was.
-set fill_cells [lsearch -all -inline -glob $::env(FILL_CELLS) *_ASAP7_75t_L]
-if {![llength $fill_cells]} {
-  error "eco: no LVT filler among FILL_CELLS ($::env(FILL_CELLS))"
+# The detailed placer fills a gap beside an SLVT cell with SLVT fillers and stops without them
+# (DPL-0050, "No fillers found for SLVTN", in the first run of the swap below). The platform lists
+# them once ASAP7_USE_VT names SLVT.
+set fill_cells $::env(FILL_CELLS)
+if {![llength [lsearch -all -glob $fill_cells *_ASAP7_75t_SL]]} {
+  error "eco: no SLVT filler among FILL_CELLS ($fill_cells): run the ECO with ASAP7_USE_VT = LVT SLVT"
 }
 
 # clock tree threshold voltage
