@@ -343,6 +343,8 @@ clock, and on the layouts of runs 14, 15 and 16 the script reads 362.7 ps and 60
 FF. The latest registers are then 19 free groups behind the same two stand-ins. In run 17 the ECO took 22 of
 those groups and one leaf gate to earlier points of their trees, every branch estimated under 350 ps, with 60 hold
 buffers, but its reroute did not finish clean and the layout was not written (``runs/17-late-branches.rst``).
+With the tree's cells in SLVT (runs 18 and 19) the script reads 260.2 to 326.2 ps and 65.9 ps of skew at SS, and
+231.9 ps and 45.1 ps at FF, within both bounds.
 
 Test
 ----

@@ -215,5 +215,29 @@ hold repair. Overflow is from a global route, where one was run.
      - 8,065 + 276 (60 more in the ECO, not applied)
      - run 13's
      - late branches moved for the insertion bound (fourth attempt); 606 to 709 nets rerouted in four attempts
+   * - 18
+     - run 16's clone (its build restored) resumed at the ECO with afae728 (``make signoff``; sign-off run again alone)
+     - GDS and full sign-off, ``SIGNOFF PASS``; the ECO ran two rounds (7 and 0 nets rerouted) and was applied
+     - +1.7 ps (signoff, extracted)
+     - 0 (signoff)
+     - +8.2 ps (signoff, FF, func and shift)
+     - 0
+     - 0 (router and ECO's check); signoff's routing and drc passed
+     - 14,282 um\ :sup:`2` (signoff)
+     - 8,065 + 276
+     - 103,496 (signoff's placed cells)
+     - the ``clk`` tree's 1,822 cells swapped to SLVT in the ECO; insertion 326.2 ps at SS, within the project's bound
+   * - 19
+     - 33f9b20 from a clean checkout, taken to afae728 in placement (``make signoff``)
+     - GDS and full sign-off, ``SIGNOFF PASS``, every step of ``make signoff`` passed; the ECO ran two rounds (7 and 0 nets rerouted)
+     - +1.7 ps (signoff, extracted)
+     - 0 (signoff)
+     - +8.2 ps (signoff, FF, func and shift)
+     - 0
+     - 0 (router and ECO's check); signoff's routing and drc passed
+     - 14,282 um\ :sup:`2` (signoff)
+     - 8,065 + 276
+     - 103,496 (signoff's placed cells)
+     - run 18's flow from a clean checkout, the same figures; the verdict run
 
 From run 06 on, timing is signoff's or OpenROAD's with propagated clocks, as each row says.

@@ -13,11 +13,11 @@ pcu,core_area_um2,42658.3
 pcu,die_area_um2,43594.5
 pcu,excepted_endpoints,2838
 pcu,exceptions,12
-pcu,hold_slack_ns,0.006165
+pcu,hold_slack_ns,0.008215
 pcu,max_delays_ns,9.27192
 pcu,period_ns,0.8888
-pcu,power_mw,103.224
-pcu,setup_slack_ns,0.008092
+pcu,power_mw,104.795
+pcu,setup_slack_ns,0.001727
 pcu,synth_cells,92077
 pcu,timed_endpoints,57579
-pcu,wire_length_um,724187
+pcu,wire_length_um,724164
