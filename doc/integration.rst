@@ -5,9 +5,12 @@ Each of the eight copies of ``pcu`` in the GPU is a hardened block of 186.966 x 
 sit on the die edge on M4 and M5, and its supply pins are the M8 and M9 straps over the whole block. The geometry
 block abuts it on the west edge, the records leave on the east edge towards the rasterizer, and the AHB fabric and
 the test controller reach it from the north and the south. This page gives what the top level needs to place,
-clock, feed and test one copy. Every figure names the run that made it, and all of them come from run 10, the
-release run. Run 12, not a release, changed the compute clock's tree: its mean ``clk`` arrival at SS is 313.5 ps
-against run 10's 353.3 ps, so the clock arrivals and the views here hold for release 1.0 only.
+clock, feed and test one copy. Every figure names the run that made it. They come from run 19, the release run of
+release 2.0, which was built and signed off from a clean checkout taken to commit afae728, and run 10 is named only for
+comparison. Run 19's views replace those of release 1.0 (run 10). The compute clock's tree has been rebuilt since
+run 10, and its cells are SLVT in run 19, so the clock arrivals have moved. The mean ``clk`` arrival at SS from an
+ideal pin is 250.15 ps in run 19 against 342.03 ps in run 10, and a top level set up for release 1.0 must take the
+arrivals given under Clocks.
 
 Views
 -----
@@ -18,12 +21,15 @@ pins. The SS view carries the late arcs and serves setup, the FF view the early 
 derates in the arcs. The views are written with ``clk`` and ``hclk`` driven ideally, without the driving cell that the
 block's own SDC puts on them, because the top level's tree drives those ports. Every arc therefore contains the
 block's own clock tree, and each clock pin carries its tree as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+The views were written with the kit's LVT and SLVT libraries loaded, because the ``clk`` tree is SLVT. In run 19 the
+netlist holds 1,822 SLVT cells (1.76% of the standard cells), all of them on the ``clk`` tree, so the top level
+needs the kit's SLVT cell views beside the LVT ones.
 
-Run 10's views were checked by timing one copy at a top level from its LEF and Liberty views, with the port budgets
+Run 19's views were checked by timing one copy at a top level from its LEF and Liberty views, with the port budgets
 below, against flat timing of the same netlist and parasitics. The limit is 2% of the compute period (17.8 ps) at
-every interface. The twelve interface figures agree to within 4.3 ps:
+every interface. The twelve interface figures agree to within 4.1 ps:
 
-.. list-table:: Top-level check of the views, run 10, slack in ps
+.. list-table:: Top-level check of the views, run 19, slack in ps
    :header-rows: 1
 
    * - corner and check
@@ -33,37 +39,37 @@ every interface. The twelve interface figures agree to within 4.3 ps:
      - flat
    * - SS, setup
      - ``geo_*`` in, out
-     - ``geo_vtx_data[31]``, ``geo_prim_ready``
-     - 233.62, 267.66
-     - 229.37, 267.85
+     - ``geo_prim_data[19]``, ``geo_prim_ready``
+     - 267.11, 219.25
+     - 263.92, 218.75
    * - SS, setup
      - ``rast_*`` in, out
-     - ``rast_ready``, ``rast_record[490]``
-     - 22.85, 133.15
-     - 18.60, 132.86
+     - ``rast_ready``, ``rast_record[244]``
+     - 40.53, 103.40
+     - 37.34, 102.54
    * - SS, setup
      - ``ahb_*`` in, out
-     - ``ahb_hready``, ``ahb_hresp``
-     - 838.70, 1,052.83
-     - 834.61, 1,052.42
+     - ``ahb_hready``, ``ahb_hrdata[0]``
+     - 838.53, 1,081.93
+     - 834.48, 1,080.59
    * - FF, hold
      - ``geo_*`` in, out
-     - ``geo_vtx_data[66]``, ``geo_vtx_ready``
-     - 15.25, 72.66
-     - 13.33, 73.47
+     - ``geo_vtx_data[95]``, ``geo_vtx_ready``
+     - 24.10, 73.93
+     - 22.53, 74.52
    * - FF, hold
      - ``rast_*`` in, out
-     - ``rast_ready``, ``rast_record[478]``
-     - 10.07, 40.01
-     - 8.15, 40.73
+     - ``rast_ready``, ``rast_record[474]``
+     - 24.65, 47.31
+     - 23.08, 47.77
    * - FF, hold
      - ``ahb_*`` in, out
-     - ``ahb_hwdata[26]``, ``ahb_hreadyout``
-     - 14.54, 9.74
-     - 12.77, 10.00
+     - ``ahb_haddr[3]``, ``ahb_hrdata[18]``
+     - 15.03, 11.23
+     - 13.26, 11.72
 
-The same check fails, as it must, on an FF view whose clock-to-output arc of ``rast_record[478]`` was moved 20 ps
-early (20.7 ps off).
+The same check fails, as it must, on an FF view whose clock-to-output arc of ``rast_record[474]`` was moved 20 ps
+early (20.5 ps off).
 
 All offsets below are for the block in R0, from its lower-left corner. A copy placed MX keeps its interfaces on
 their edges and mirrors every offset along the west and east edges and every M8 strap.
@@ -74,8 +80,8 @@ Outline and pins
 The die is 186.966 um wide (north and south edges) and 233.168 um high (west and east edges). The core lies
 1.08 um inside the die on every side. A pin is 0.24 um deep into the die and 0.024 um wide, on M4 along the west and
 east edges and on M5 along the north and south edges, one pin to a track. Offsets are pin centres, along the edge
-from the south (west and east edges) or from the west (north and south edges), from run 10's final layout. They
-are the same as run 09's.
+from the south (west and east edges) or from the west (north and south edges), from run 19's final layout. The
+pin order, the first and last offset of every group and the pin spacings are the same as run 10's.
 
 .. list-table:: West edge, M4 (198 pins)
    :header-rows: 1
@@ -186,24 +192,32 @@ Clocks
 ------
 
 ``clk`` enters on the south edge and ``hclk`` on the north edge. Each pin drives one BUFx16f, so the top level sees
-a single small load (2.41 fF on ``clk`` and 3.84 fF on ``hclk`` in run 10's SS view). The ``clk`` buffer sits at the
+a single small load (2.50 fF on ``clk`` and 3.77 fF on ``hclk`` in run 19's SS view). The ``clk`` buffer sits at the
 pin. The ``hclk`` buffer sits 16 um inside the north edge, and its wire is most of the difference. The two clocks are
 asynchronous, and every path between them is synchronized inside the block.
 
-The flow builds the ``clk`` tree itself, so every ``clk`` register is the same number of cells from the pin. Behind
-the buffer at the pin, a BUFx24 trunk and a BUFx24 hub bring the clock to the centre of the core. From there a
-four-level H-tree of BUFx24 reaches 16 taps, one at the centre of each region of a 4 x 4 grid. Each tap drives
-regional copies of the coarse gates (ICGx5), or a pair of BUFx12 for the free clock, and each of these drives leaf
-units. A leaf unit is a copy of a leaf gate, or a BUFx12 where the registers have no leaf gate, and it drives at
-most 16 registers directly. The memory clock pins hang below the regional level beside each macro. The ``hclk``
-tree is the tree builder's, from its buffer near the pin to the 585 fabric registers.
+The flow builds the ``clk`` tree itself, so every ``clk`` register is the same number of gate levels from the pin.
+The root BUFx16f at the pin drives a BUFx24 hub at the centre of the core. Two four-way levels of BUFx24 follow, one
+buffer at the centre of each quadrant and below each of those one at the centre of each quarter of the quadrant.
+These are the 16 taps, one for each region of a 4 x 4 grid of about 46 x 58 um. A tap with more than twelve regional
+cells is split into two BUFx24 that share the quadrant's net, and nine of the 16 taps are split in run 19. Each tap
+drives regional copies of the coarse gates (ICGx5), or on the free clock a BUFx4f and a BUFx12 in series that stand
+in for a gate (two BUFx4f where the region drives leaf gates). Each regional cell drives at most seven leaf units. A
+leaf unit is a copy of a leaf gate (ICGx3, or ICGx5 above six registers or over more than 20 um), or a BUFx4f and a
+BUFx12 where the registers have no leaf gate, and it drives a group of at most ten registers within 20 um directly.
+The step that moves port registers to leaves nearer the mean arrival can add a few registers to a leaf, and the
+largest leaf unit of run 19 drives twelve. The memory clock pins hang below the regional level beside each macro.
+
+The tree is built, placed and routed in LVT. The routed ECO then gives each of its buffers and gates the SLVT twin,
+which has the same outline and pins, so no pin moves and no wire changes. In run 19 that is all 1,822 cells of the
+tree. The ``hclk`` tree is the tree builder's, in LVT, from its buffer near the pin to the 585 fabric registers.
 
 The port budgets below count from the clock's arrival at the block's register nearest the mean arrival, not from
 the pin. The top-level tree must therefore reach the ``clk`` pin of each copy earlier than its own registers on the
 same interfaces by that register's arrival, for example by giving the pin that delay as a sink offset in its tree
 builder. The hand-off notes give the arrival with the clock pins driven ideally, as the Liberty views see them:
 
-.. list-table:: Arrival at the reference register from an ideal clock pin, run 10
+.. list-table:: Arrival at the reference register from an ideal clock pin, run 19
    :header-rows: 1
 
    * - clock
@@ -214,39 +228,39 @@ builder. The hand-off notes give the arrival with the clock pins driven ideally,
      - mean of the clock's registers (ps)
    * - ``clk``
      - SS
-     - ``u_compact.bank_record[841]``
-     - 314.81
-     - 369.24
-     - 342.03
+     - ``u_lane1.stage5_fields[129]``
+     - 229.62
+     - 270.68
+     - 250.15
    * - ``clk``
      - FF
-     - ``u_lane1.stage7_sum[23]``
-     - 205.75
-     - 240.74
-     - 223.24
+     - ``u_lane0.stage7_carry[25]``
+     - 168.10
+     - 196.72
+     - 182.41
    * - ``hclk``
      - SS
-     - ``u_ahb_regs.scissor_q[12][10]``
-     - 161.96
-     - 188.14
-     - 171.03
+     - ``u_ahb_regs.scissor_q[15][10]``
+     - 163.03
+     - 188.54
+     - 170.05
    * - ``hclk``
      - FF
-     - ``u_ahb_regs.scissor_q[5][10]``
-     - 100.59
-     - 116.14
-     - 106.67
+     - ``u_ahb_regs.scissor_q[15][10]``
+     - 100.84
+     - 116.04
+     - 105.84
 
 At the pin, an input's external delay is its budget plus the late arrival at SS for setup, or plus the early
 arrival at FF for hold, and an output's is its budget less that arrival. For example, a ``geo_`` input with its
-356 ps budget may arrive up to 725.2 ps after the ``clk`` edge at the pin at SS. On ``clk`` the late arrival at SS
-and the early one at FF differ by 163 ps, and a top-level tree scales differently between the corners, so the top
+356 ps budget may arrive up to 626.7 ps after the ``clk`` edge at the pin at SS. On ``clk`` the late arrival at SS
+and the early one at FF differ by 103 ps, and a top-level tree scales differently between the corners, so the top
 level's timing with both views has the last word.
 
 Over every register, with the driving cell on the clock pin that the block's own SDC gives it, the tree spreads as
 follows:
 
-.. list-table:: Insertion delay from the pin to the register clock pins, run 10, late rise arrivals with the 5% derate
+.. list-table:: Insertion delay from the pin to the register clock pins, run 19, late rise arrivals with the 5% derate
    :header-rows: 1
 
    * - clock
@@ -259,41 +273,41 @@ follows:
      - clock tree path in the Liberty view, min to max (ps)
    * - ``clk``
      - SS
-     - 335.2
-     - 382.0
-     - 449.5
-     - 114.2
-     - 406.7
-     - 294.2 to 438.9
+     - 260.2
+     - 282.1
+     - 326.2
+     - 65.9
+     - 314.3
+     - 224.6 to 306.8
    * - ``clk``
      - FF
-     - 216.1
-     - 247.1
-     - 304.5
-     - 88.3
-     - 263.8
-     - 190.9 to 296.1
+     - 186.7
+     - 202.7
+     - 231.9
+     - 45.1
+     - 221.8
+     - 164.0 to 217.8
    * - ``hclk``
      - SS
-     - 129.3
-     - 202.7
-     - 213.2
-     - 83.9
+     - 127.7
+     - 201.2
+     - 213.3
+     - 85.7
      -
-     - 100.5 to 184.9
+     - 99.4 to 185.3
    * - ``hclk``
      - FF
-     - 78.9
-     - 123.3
-     - 130.3
-     - 51.3
+     - 77.4
+     - 122.2
+     - 130.1
+     - 52.7
      -
-     - 63.9 to 115.5
+     - 62.8 to 115.5
 
 The Liberty figures are the rise arcs as the view writer gives them, nominal and without the derate. The project's
-own bounds for ``clk`` are 355.5 ps of insertion and 88.9 ps of skew. Run 10 meets both at FF and misses both at SS,
-where run 09 gave 577.7 ps and 131.2 ps. The distance from the south-edge pin to the centre of the core sets most of
-the remaining insertion.
+own bounds for ``clk`` are 355.5 ps of insertion and 88.9 ps of skew, at SS and at FF. Run 19 meets both at both
+corners, with 29.3 ps of insertion to spare at SS, where run 10 gave 449.5 ps and 114.2 ps. The distance from the
+south-edge pin to the centre of the core and the two gate levels set most of the insertion.
 
 Port budgets
 ------------
@@ -356,7 +370,7 @@ The compute clock has 888.8 ps with 27 ps of setup and 8 ps of hold uncertainty,
 and 8 ps. Cells and nets carry a 5% derate, the memories 10%. ``rst_n`` is asserted asynchronously, and its paths are
 bounded to 1.4 compute periods (1,244.3 ps) with no hold check. ``hresetn`` also reaches the compute domain's reset
 synchronizer, and that path is bounded to 2,138.8 ps. ``rast_ready`` is the one input that drives logic before a
-flop, and it presents 8.3 fF at SS in run 10. The largest input load is ``scan_mode`` at 10.2 fF.
+flop, and it presents 8.6 fF in run 19's SS view. The largest input load is ``scan_mode`` at 11.6 fF.
 
 Resets
 ------
@@ -385,7 +399,7 @@ Scan
 
 Every flop except the synchronizers is a scan flop, on eight chains stitched by placement.
 
-.. list-table:: Scan chains, run 10
+.. list-table:: Scan chains, run 19
    :header-rows: 1
 
    * - chain
@@ -409,16 +423,17 @@ test enable of every clock gate, and ``scan_mode`` bypasses the reset synchroniz
 act directly. Both clocks run at 5 ns (200 MHz) with 75 ps of setup and 8 ps of hold uncertainty, every port has a
 budget of 1.0 ns against a 5 ns period, and every output sees 5 fF. The ASAP7 scan flop has only an inverted output,
 so each chain inverts at every stage, and a bit comes out of any chain with an odd number of flops inverted, which
-is every chain in run 10. In functional use ``scan_en`` and ``scan_mode`` are held low and ``scan_out`` is undefined.
+is every chain in run 19. In functional use ``scan_en`` and ``scan_mode`` are held low and ``scan_out`` is undefined.
 
 Supply
 ------
 
 ``VDD`` and ``VSS`` are pins on M8 and M9. The M9 straps run north to south over the whole height and the M8 straps
 west to east over the core, all 1.6 um wide with 1.6 um between a ``VDD`` and a ``VSS`` strap, each net every
-10.8 um. The offsets are the straps' lower or left edges, and they are the same as run 09's.
+10.8 um. The offsets are the straps' lower or left edges, read from run 19's final layout, and they are the same as
+run 10's.
 
-.. list-table:: Supply straps, run 10
+.. list-table:: Supply straps, run 19
    :header-rows: 1
 
    * - net
@@ -461,7 +476,7 @@ The specification allows a static drop of 2% of the supply per rail, and the dro
 above it add. Sign-off solved the block with every M9 pin held at the ideal supply, so the block's own drop is the
 share it takes, and the rest is left for the top-level grid and the package up to the block's M9 pins.
 
-.. list-table:: Static IR drop at full load, 0.7 V, run 10 (estimate)
+.. list-table:: Static IR drop at full load, 0.7 V, run 19 (estimate)
    :header-rows: 1
 
    * - rail
@@ -469,18 +484,19 @@ share it takes, and the rest is left for the top-level grid and the package up t
      - worst place (um)
      - left for the levels above
    * - ``VDD``
-     - 7.13 mV (1.02%)
-     - 117.40, 87.75
-     - 6.9 mV (0.98%)
+     - 6.67 mV (0.95%)
+     - 123.93, 70.47
+     - 7.3 mV (1.05%)
    * - ``VSS``
-     - 6.69 mV (0.96%)
-     - 117.40, 88.02
-     - 7.3 mV (1.04%)
+     - 6.43 mV (0.92%)
+     - 122.36, 164.70
+     - 7.6 mV (1.08%)
 
-Both worst places are at the same H-tree buffer of the ``clk`` tree, near the middle of the core.
+Both worst places are at tap buffers of the ``clk`` tree in the east half of the core, ``clk_h1_6`` for ``VDD``
+and ``clk_h1_12_second`` for ``VSS``.
 
-Each copy draws 102.0 mW at full load at TT in run 10's workload, about 146 mA at 0.7 V (estimate). The clock
-trees take 10.2 mW of it and the memories 38.7 mW.
+Each copy draws 104.8 mW at full load at TT in run 19's workload, about 150 mA at 0.7 V (estimate). The clock
+trees take 13.4 mW of it and the memories 38.7 mW.
 
 Placement
 ---------
@@ -499,23 +515,15 @@ Not checked and estimates
   and the power and the IR drop rest on these views and on 2 mW assumed for each of the seven macros.
 * The IR drop is static with ideal M9 pins. Dynamic drop and current density were not judged.
 * Timing has no crosstalk analysis, and ASAP7 has no antenna rules, so the pins carry no antenna figures.
-* Run 10 is not signed off. Sign-off of its final layout, with the list of known misses brought up to run 10,
-  ended ``SIGNOFF OPEN pcu (not signed off): 25 passed; open: slack, clocks``. The first sign-off of the same layout
-  also failed the electrical and record checks, but only on two entries of known misses with nothing left under
-  them and on figures still recorded from run 09. The misses of run 10 are:
-
-  * hold by 2.5 ps at FF in both the functional and the shift mode, on one endpoint
-    (``u_record_store.transport_record[408]`` into write data bit 152 of ``u_record_bank0_hi``)
-  * port-register skew on ``clk`` of 65.2 ps at SS, 58.7 ps at TT and 54.4 ps at FF against 44.4 ps, on 17, 16 and
-    11 of 1,256 port registers, worst at ``u_record_store.rast_record[490]``
-  * clock-pin slew of 73.6 ps at TT against 60 ps on 23 of 12,484 clock pins, worst at
-    ``u_position_buffer.slot_q[3][1]``, in both modes
-
-* The routed ECO stopped on GRT-0703 in run 10 and changed nothing, so the layout is the router's. No routed ECO has
-  run to the end.
-* The project's own ``clk`` tree bounds are missed at SS (449.5 ps of insertion and 114.2 ps of skew, see Clocks).
-* Run 10's Liberty views were written by the current hand-off step and checked at a top level against flat timing
-  (see Views). The clock tree path figures in them are nominal.
-* The pin map and the straps were read from run 10's final layout, and the insertion delays from its clock-tree
+* Run 19 is signed off. Sign-off of its final layout gave the verdict PASS, with 28 checks passed and six not
+  applicable (lock, frozen, antenna, rebuilt, levels and faults), and so did its release run. The margins
+  are small. Setup at SS is met by 1.7 ps (into ``u_lane0.out_survive``), hold at FF by 8.2 ps, and the ``clk``
+  port registers lie within 42.1 ps of the mean arrival at SS against the 44.4 ps allowed.
+* The routed ECO ran to the end in run 19, and its layout is the final one. Its first round gave the ``clk`` tree's
+  1,822 cells their SLVT twins, moved one leaf gate of port registers onto another free region, swapped pins on two
+  instances for setup and rerouted 7 nets, with no violation left at them. Its second round changed nothing.
+* Run 19's Liberty views were written by the hand-off step and checked at a top level against flat timing (see
+  Views). The clock tree path figures in them are nominal.
+* The pin map and the straps were read from run 19's final layout, and the insertion delays from its clock-tree
   figures on the final parasitics and from the hand-off notes. None of them has been checked against a top-level
   placement.

@@ -92,7 +92,8 @@ The closing ``signoff run signoff/pcu.toml --record`` on the same layout wrote `
    SIGNOFF PASS pcu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Against run 16's record the setup slack (+0.008092 to +0.001727 ns), the hold slack (+0.006165 to +0.008215 ns),
-the power (103.224 to 104.795 mW) and the wire length (724,187 to 724,164 um) moved.
+the power (103.224 to 104.795 mW) and the wire length (724,187 to 724,164 um) moved. ``signoff run signoff/pcu.toml --release``
+on the same layout then ended ``SIGNOFF PASS pcu: 28 passed``, and release 2.0 is cut from run 19.
 
 Figures
 -------
