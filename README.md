@@ -48,8 +48,8 @@ giving the `clk` tree's 1,822 buffers and gates their SLVT twins in the routed E
 Timing, power and IR figures that involve the memories rest on their typical-only models and on 2 mW per macro,
 so they are estimates. Bench figures come from `make bench-check` and the sign-off of run 19; layout and timing
 figures from the sign-off of run 19, recorded in `runs/signoff.csv`; the project's own figures from the scripts
-named. The records in `runs/` give the tool lines behind each figure, and `runs/10-reports.rst` the power split and
-the IR drop map of run 10 (those of runs 12 and 13 were not excerpted).
+named. The records in `runs/` give the tool lines behind each figure, and `runs/19-reports.rst` the power split and
+the IR drop map of run 19 (`runs/10-reports.rst` those of run 10).
 
 ## RTL freeze
 
@@ -161,8 +161,11 @@ only when the check fails on it.
 
 * Setup at SS has 1.7 ps of margin and the port window at SS 2.3 ps (42.1 ps against 44.4 ps), both in run 19.
   The SLVT swap moved every `clk` arrival earlier, and the port registers' mean with it, and which branches gained
-  less was not traced. The tree is built in LVT and swapped in the ECO, so hold repair and the ECO's port step
-  before the swap see the LVT tree. Building it in SLVT at the tree stage has not been tried.
+  less was not traced. The tree is built in LVT and swapped in the ECO, so hold repair before routing sees the LVT
+  tree. Building it in SLVT at the tree stage has not been tried.
+* The memories' clock pins average 314.3 ps at SS against 282.1 ps for the registers (run 19), 32 ps later than the
+  specification's "about the registers' depth", and one leaf unit (`clk_free_group_38`) drives twelve registers
+  against the tree builder's ten, already at the tree stage. Neither was traced.
 * While it repairs, the ECO estimates each net that it changes from placement: in run 19 its first round
   estimated its two pin swaps at +9.5 ps and the extraction of its layout read +1.7 ps. The rounds make up for that
   from extraction, but a round's repair still aims from the estimate, and a later round repairs only a miss. Its
@@ -171,7 +174,7 @@ only when the check fails on it.
   around the rerouted wiring, and the held nets of its violations are rerouted too (3 violations, then none, in
   run 19). Two paths of the reroute have run only in run 17, whose ECO stopped: the held net of a violation that
   the router itself leaves is rerouted (commit 10af274), and both nets of a violation between two rerouted nets
-  are routed afresh (commit f62c8b3, which has not run in a flow at all).
+  are routed afresh (commit f62c8b3, which has run only in a study on run 13's layout outside `make signoff`).
 * Moving late clock branches in the ECO (`ECO_INSERTION_LIMIT_PS`, left empty) rerouted 606 to 709 nets in run 17
   and did not converge in five attempts. It is no longer needed for the insertion bound.
 * The output registers' leaf gates take their enable from `rast_ready`, 400 ps into the cycle, along the east edge;
