@@ -66,7 +66,12 @@ proc clock_tree_cells {port} {
       }
     }
   }
-  return [lsort -unique $cells]
+  # in the order of their names, so that the swap and its log repeat from one session to the next
+  set named [dict create]
+  foreach inst $cells {
+    dict set named [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
 }
 
 # A master's outline, and the layer and box of each of its pin shapes and of its obstructions

@@ -75,8 +75,8 @@ expect "masters after the failed swap" 1 {same [masters] \
   {BUFx4f_ASAP7_75t_L ICGx5_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L BUFx2_ASAP7_75t_L}}
 
 set ::env(ADDITIONAL_LEFS) [list $platform/lef/fakeram7_64x256.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
-# The counts come in the tree cells' order, which follows their handles' addresses and so
-# changes from one session to the next: they are compared sorted by master.
+# The counts are compared sorted by master, so that the case does not hang on the order in which
+# the swap meets the cells.
 expect "swap with the SLVT LEF" 1 {same [lsort -stride 2 [clock_tree_to_slvt clk]] {BUFx4f_ASAP7_75t_L 1 ICGx5_ASAP7_75t_L 1}}
 expect "masters after the swap" 1 {same [masters] \
   {BUFx4f_ASAP7_75t_SL ICGx5_ASAP7_75t_SL DFFHQNx1_ASAP7_75t_L BUFx2_ASAP7_75t_L}}
