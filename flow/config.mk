@@ -90,9 +90,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PCU_ROOT)/flow/global_route.tcl
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ECO_CLOCK_SLEW_PS = 60
 # The ECO repairs only what misses, so that it changes as few nets as it can. Its setup repair
-# aims 8 ps over zero, since a rerouted net's extracted delay can exceed its estimate: in run 14
-# a pin swap that the ECO read at +0.1 ps was -4.7 ps at sign-off.
-export ECO_SETUP_MARGIN  = 8
+# aims 16 ps over zero, since a rerouted net's extracted delay can exceed its estimate: the
+# extraction after the repair read the worst endpoint 4.8 ps (run 14), 12.7 ps (run 15) and
+# 7.8 ps (run 19) later than the repair's estimate. At 8 ps, run 19 kept 1.7 ps at sign-off.
+export ECO_SETUP_MARGIN  = 16
 export ECO_HOLD_MARGIN   = 5
 # Branches whose latest clk register is later than this at SS are moved to an earlier point of
 # their tree, in the ECO's first round. Left empty, none is moved. The project's bound is 355.5 ps,
