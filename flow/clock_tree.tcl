@@ -235,8 +235,10 @@ foreach inst [$block getInsts] {
 
 # leaf units
 # Below the regional gates every clk register sits exactly one cell down: a leaf gate, or for the
-# registers without one a BUFx12 for each group of them. A memory clock pin gets two BUFx12 beside
-# it, and a record bank gate one, so that each memory is clocked about as late as the registers.
+# registers without one a BUFx12 for each group of them. A memory clock pin gets one BUFx12 beside
+# it, and a record bank gate hangs on the regional cell itself, so that each memory, like each
+# register, is one cell below its regional cell. Run 19 had two BUFx12 ahead of a memory pin and one
+# ahead of a bank gate, and clocked the memories 20 to 50 ps after the registers beside them at SS.
 set ::units [dict create]
 proc add_unit {section iterm kind} {
   dict lappend ::units $section [list $iterm $kind]
@@ -413,12 +415,9 @@ dict for {section members} $::units {
       set unit_name "clk_[string map {. _ {\[} _ {\]} _ / _} [$iterm getName]]"
       if {$kind eq "memory"} {
         lassign [beside_pin $iterm] pin_x pin_y
-        set first [add_cell BUFx12_ASAP7_75t_L ${unit_name}_0 $region_net $pin_x $pin_y]
-        set second [add_cell BUFx12_ASAP7_75t_L ${unit_name}_1 $first $pin_x $pin_y]
-        move_loads [list $iterm] $second
+        move_loads [list $iterm] [add_cell BUFx12_ASAP7_75t_L ${unit_name}_0 $region_net $pin_x $pin_y]
       } elseif {$kind eq "bank"} {
-        lassign [centre_of [list $iterm]] pin_x pin_y
-        move_loads [list $iterm] [add_cell BUFx12_ASAP7_75t_L $unit_name $region_net $pin_x $pin_y]
+        move_loads [list $iterm] $region_net
       } else {
         move_loads [list $iterm] $region_net
         if {$kind eq "gate" && [$iterm getInst] ni $direct_gates} {

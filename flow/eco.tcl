@@ -38,12 +38,11 @@ if {![llength [lsearch -all -glob $fill_cells *_ASAP7_75t_SL]]} {
 }
 
 # clock tree threshold voltage
-# Every buffer and gate of the clk tree takes its SLVT twin (flow/eco_vt.tcl), before the
-# parasitics and the SDC are read, so that the port budgets count from the new mean arrival. The
-# twin has the LVT cell's outline and pins, so the swap reroutes nothing, and the nets on these
-# cells count as unchanged below. The tree builder's LVT tree reached 362.7 ps at SS in runs 14 to
-# 16 against the project's bound of 355.5 ps; runs/18-slvt-clock-tree.rst has the study on run
-# 16's layout and the run. The repair below does not use SLVT (DONT_USE_CELLS).
+# The tree stage gives the clk tree SLVT (flow/post_cts.tcl). Any LVT buffer or gate that has
+# joined the tree since takes its SLVT twin here (flow/eco_vt.tcl), before the parasitics and the
+# SDC are read, so that the port budgets count from the new mean arrival. The twin has the LVT
+# cell's outline and pins, so the swap reroutes nothing, and the nets on these cells count as
+# unchanged below. The repair below does not use SLVT (DONT_USE_CELLS).
 source $::eco_dir/eco_vt.tcl
 set vt_counts [clock_tree_to_slvt clk]
 puts "eco: [count_total $vt_counts] clk tree cells take their SLVT twins ([dict size $vt_counts] masters: $vt_counts)"

@@ -173,12 +173,12 @@ proc advance_late_branches {limit reach} {
 # A branch moves only where its port registers come within 4.4 ps of the 44.4 ps limit. In run 12
 # the routed layout had them within 35.8 ps at SS, and a window of 30 ps moved five gates, so that
 # the ECO reopened a layout that met the limit.
-rebalance_port_registers clk 30.0 [ord::microns_to_dbu 60.0] 0
+rebalance_port_registers clk 30.0 [ord::microns_to_dbu 60.0] 10 0
 set port_nets [advance_port_gates 40.0 [ord::microns_to_dbu 80.0]]
 foreach name $port_nets {
   est::estimate_parasitic_net [get_nets $name]
 }
-rebalance_port_registers clk 30.0 [ord::microns_to_dbu 60.0] 0
+rebalance_port_registers clk 30.0 [ord::microns_to_dbu 60.0] 10 0
 
 # late branches of clk
 # The project's clock tree figure bounds the insertion at SS at 355.5 ps over every clk register.

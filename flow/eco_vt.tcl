@@ -1,12 +1,14 @@
-# The clk tree's threshold voltage, for the ECO (flow/eco.tcl) and its test (tests/cases/eco_vt.tcl)
+# The clk tree's threshold voltage, for the tree stage (flow/post_cts.tcl), the ECO (flow/eco.tcl)
+# and its test (tests/cases/eco_vt.tcl)
 #
-# The tree builder and every stage up to detailed routing place LVT cells alone. The ECO then
-# gives each buffer, inverter and clock gate of a clock's tree its SLVT twin. In the kit's LEF an
-# SLVT cell has the LVT cell's outline, pins and obstructions, and differs only in its threshold
-# implant layers, so the swap moves no pin and changes no wire.
+# The tree builder places LVT cells. Once the tree is built, each buffer, inverter and clock gate
+# of the clock's tree takes its SLVT twin, and the ECO does the same for any that it adds. In the
+# kit's LEF an SLVT cell has the LVT cell's outline, pins and obstructions, and differs only in its
+# threshold implant layers, so the swap moves no pin and changes no wire.
 
 # The kit's SLVT masters, read from the SLVT LEF among ADDITIONAL_LEFS when the database has
-# them not yet. The ECO is run with ASAP7_USE_VT = LVT SLVT, which puts that LEF there.
+# them not yet. The stages from the tree on run with ASAP7_USE_VT = LVT SLVT, which puts that
+# LEF there.
 proc slvt_masters {} {
   set db [ord::get_db]
   if {[$db findMaster BUFx4f_ASAP7_75t_SL] ne "NULL"} {
@@ -21,7 +23,7 @@ proc slvt_masters {} {
     }
   }
   if {[llength $lefs] != 1} {
-    error "eco_vt: [llength $lefs] SLVT LEFs among ADDITIONAL_LEFS, where one is needed: run the ECO with ASAP7_USE_VT = LVT SLVT"
+    error "eco_vt: [llength $lefs] SLVT LEFs among ADDITIONAL_LEFS, where one is needed: run this stage with ASAP7_USE_VT = LVT SLVT"
   }
   read_lef -library [lindex $lefs 0]
   if {[$db findMaster BUFx4f_ASAP7_75t_SL] eq "NULL"} {

@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=8 \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-# the ECO and the stages after it, with the SLVT views beside LVT (flow/threshold.mk)
+# the clock tree and the stages after it, with the SLVT views beside LVT (flow/threshold.mk)
 include $(PCU_ROOT)/flow/threshold.mk
 ORFS_LATE = $(ORFS) ASAP7_USE_VT='$(LATE_VT)' DONT_USE_CELLS='$(FLOW_DONT_USE) *_ASAP7_75t_SL'
 
@@ -40,7 +40,7 @@ FLOORPLAN_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl plan.tcl pins.tcl
 PLACE_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl supply_check.tcl scan_stitch.tcl placed_supply_check.tcl report_placed.tcl) \
   $(PCU_ROOT)/scripts/check_floorplan.tcl
 CTS_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl clock_tree.tcl post_cts.tcl clock_nets.tcl port_registers.tcl \
-  scan_reorder.tcl)
+  scan_reorder.tcl eco_vt.tcl)
 ROUTE_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl global_route.tcl)
 ECO_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl eco_extract.tcl eco.tcl eco_route.tcl eco_check.tcl eco_wires.tcl \
   eco_ports.tcl eco_vt.tcl \
@@ -71,10 +71,10 @@ $(FLOW_WORK)/stamps/place: FORCE
 	$(call content_stamp,$(PLACE_INPUTS),libraries|placement)
 
 $(FLOW_WORK)/stamps/cts: FORCE
-	$(call content_stamp,$(CTS_INPUTS),libraries|clock tree)
+	$(call content_stamp,$(CTS_INPUTS),libraries|clock tree,$(LATE_VT))
 
 $(FLOW_WORK)/stamps/route: FORCE
-	$(call content_stamp,$(ROUTE_INPUTS),libraries|routing)
+	$(call content_stamp,$(ROUTE_INPUTS),libraries|routing,$(LATE_VT))
 
 $(FLOW_WORK)/stamps/eco: FORCE
 	$(call content_stamp,$(ECO_INPUTS),libraries|eco,$(LATE_VT))
@@ -115,12 +115,12 @@ $(FLOW_WORK)/place.done: $(FLOW_WORK)/floorplan.done $(FLOW_WORK)/stamps/place
 
 # clock tree, with the timing repair of POST_CTS_TCL
 $(FLOW_WORK)/cts.done: $(FLOW_WORK)/place.done $(FLOW_WORK)/stamps/cts
-	$(ORFS) do-cts
+	$(ORFS_LATE) do-cts
 	@touch $@
 
 # global route with its repair, detailed route and filler cells
 $(FLOW_WORK)/route.done: $(FLOW_WORK)/cts.done $(FLOW_WORK)/stamps/route
-	$(ORFS) do-route
+	$(ORFS_LATE) do-route
 	@touch $@
 
 # The router's database is kept once, and every ECO run starts again from that copy.

@@ -4,7 +4,8 @@
 # port path must lie within 5% of the period of that mean. The builder balances the free tree
 # against the gated trees only coarsely, so a register outside the window moves to another leaf
 # below the same gate (or on the free tree) whose arrival, with its new wire at 0.4 ps/um, is
-# nearest the mean. Leaves further than the reach are not used.
+# nearest the mean. Leaves further than the reach are not used, and neither are leaves that
+# already drive as many registers as the tree builder gives a leaf.
 
 proc clock_domain_root {net} {
   while {1} {
@@ -32,7 +33,17 @@ proc pin_arrival {name} {
   get_property $pin arrival_max_rise
 }
 
-proc rebalance_port_registers {clock_name window reach {apply 1}} {
+proc register_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc rebalance_port_registers {clock_name window reach limit {apply 1}} {
   set block [ord::get_db_block]
   set wire_delay 0.4
 
@@ -100,7 +111,7 @@ proc rebalance_port_registers {clock_name window reach {apply 1}} {
     set best ""
     foreach entry [tree_nets [clock_domain_root [$iterm getNet]]] {
       lassign $entry net inverted
-      if {$inverted || ![clocks_registers $net]} continue
+      if {$inverted || ![clocks_registers $net] || [register_count $net] >= $limit} continue
       set driver [net_driver $net]
       if {$driver eq ""} continue
       lassign [center_of [$driver getInst]] x y

@@ -4,6 +4,14 @@ set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] clock_nets.tcl]
 
+# clock tree threshold voltage
+# The clk tree's buffers and gates take their SLVT twins before the port budgets are read, so that
+# the port registers, hold repair and routing see the tree that is signed off. Runs 18 and 19 swapped
+# the tree only in the routed ECO, after hold repair had balanced the LVT tree.
+source [file join [file dirname [info script]] eco_vt.tcl]
+set vt_counts [clock_tree_to_slvt clk]
+puts "post_cts: [count_total $vt_counts] clk tree cells take their SLVT twins ([dict size $vt_counts] masters: $vt_counts)"
+
 # Port budgets count from the mean clock arrival once the tree is built, so the SDC is read
 # again here. ORFS has dropped SDC_FILE by this stage.
 set ::clock_tree_built 1
@@ -11,7 +19,8 @@ read_sdc $::env(PCU_SDC)
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] port_registers.tcl]
-rebalance_port_registers clk 25.0 [ord::microns_to_dbu 60.0]
+# In run 19 two registers moved onto a free group of ten, whose leaf then drove twelve.
+rebalance_port_registers clk 25.0 [ord::microns_to_dbu 60.0] 10
 estimate_parasitics -placement
 report_clock_skew
 
