@@ -89,11 +89,19 @@ export PRE_GLOBAL_ROUTE_TCL = $(PCU_ROOT)/flow/global_route.tcl
 # The ECO also loads the typical corner, at which clock-pin slew is judged.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ECO_CLOCK_SLEW_PS = 60
-# The ECO repairs only what misses, so that it changes as few nets as it can. Its setup repair
-# aims 16 ps over zero, since a rerouted net's extracted delay can exceed its estimate: the
-# extraction after the repair read the worst endpoint 4.8 ps (run 14), 12.7 ps (run 15) and
-# 7.8 ps (run 19) later than the repair's estimate. At 8 ps, run 19 kept 1.7 ps at sign-off.
-export ECO_SETUP_MARGIN  = 16
+# The logic cells on paths with less setup slack than ECO_VT_MARGIN at SS take their SLVT twins,
+# unless their hold slack is under ECO_VT_HOLD_FLOOR. Nothing is rerouted, so the margin is kept at
+# sign-off: the ECO's resizing needed 8 ps against its own estimates, which the extraction then
+# read 4.8 ps (run 14), 12.7 ps (run 15) and 7.8 ps (run 19) later. On run 19's layout 16 cells
+# took the worst setup path from +1.7 to +55.8 ps and the block to +27.3 ps, with hold unchanged.
+export ECO_VT_MARGIN     = 16
+export ECO_VT_HOLD_FLOOR = 15
+# The ECO's resizing repairs only what misses, so that it changes as few nets as it can. Its setup
+# repair aims 8 ps over zero, since a rerouted net's extracted delay can exceed its estimate: in
+# run 14 a pin swap that the ECO read at +0.1 ps was -4.7 ps at sign-off. Run 20 aimed it at 16 ps,
+# and its three resized cells brought 81 nets to reroute whose check did not come clean in five
+# attempts.
+export ECO_SETUP_MARGIN  = 8
 export ECO_HOLD_MARGIN   = 5
 # Branches whose latest clk register is later than this at SS are moved to an earlier point of
 # their tree, in the ECO's first round. Left empty, none is moved. The project's bound is 355.5 ps,

@@ -147,6 +147,20 @@ proc write_changed {count} {
   puts "eco: round $::round rerouted $count nets"
 }
 
+# setup by threshold voltage
+# The logic cells on paths under the margin take their SLVT twins (flow/eco_setup_vt.tcl). That
+# moves no cell and changes no wire, so the extraction still holds, nothing is rerouted, and the
+# margin is kept at sign-off. The repair below then finds little or nothing to do. Every round
+# does this, since it never reopens the layout.
+source $::eco_dir/eco_setup_vt.tcl
+set setup_vt [setup_paths_to_slvt slow $::env(ECO_VT_MARGIN) $::env(ECO_VT_HOLD_FLOOR) 5]
+puts "eco: [count_total $setup_vt] logic cells on paths under $::env(ECO_VT_MARGIN) ps take their SLVT twins\
+  ([dict size $setup_vt] masters: $setup_vt)"
+
+# After such swaps on run 19's layout, OpenSTA's worst slack read -403.8 ps at SS where every path
+# and pin read 27.3 ps or more, until the SDC was read again.
+read_sdc $::env(PCU_SDC)
+
 report_misses before
 set before_places [cell_places]
 set before [net_records $before_places]

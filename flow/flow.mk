@@ -43,7 +43,7 @@ CTS_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl clock_tree.tcl post_cts
   scan_reorder.tcl eco_vt.tcl)
 ROUTE_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl global_route.tcl)
 ECO_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl eco_extract.tcl eco.tcl eco_route.tcl eco_check.tcl eco_wires.tcl \
-  eco_ports.tcl eco_vt.tcl \
+  eco_ports.tcl eco_vt.tcl eco_setup_vt.tcl \
   clock_nets.tcl port_registers.tcl) \
   $(PCU_ROOT)/constraints/pcu.sdc
 
