@@ -174,15 +174,18 @@ $(FLOW_WORK)/finish.done: $(FLOW_WORK)/eco.done
 	$(ORFS_LATE) do-gds
 	@touch $@
 
-# The ECO's copy of rerouted wiring, its reading of the router's log and its swap of the clock tree
-# to SLVT, on good and bad inputs: the copy must fail without a via or a patch, the verdict on a
-# route with violations, and the swap without the SLVT LEF.
+# The ECO's copy of rerouted wiring, its reading of the router's log, its swap of the clock tree
+# to SLVT and its setup repair by threshold voltage, on good and bad inputs: the copy must fail
+# without a via or a patch, the verdict on a route with violations, and both swaps without the
+# SLVT LEF.
 eco-copy-test:
 	@mkdir -p $(FLOW_BUILD)/eco-copy
 	ECO_COPY_WORK=$(FLOW_BUILD)/eco-copy PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -exit $(PCU_ROOT)/tests/cases/eco_copy.tcl
 	ECO_COPY_WORK=$(FLOW_BUILD)/eco-copy PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -exit $(PCU_ROOT)/tests/cases/eco_vt.tcl
+	ECO_COPY_WORK=$(FLOW_BUILD)/eco-copy PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -exit $(PCU_ROOT)/tests/cases/eco_setup_vt.tcl
 
 check-floorplan: $(FLOW_WORK)/place.done
 	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_6_check_floorplan \

@@ -1,0 +1,105 @@
+# The ECO's setup repair by threshold voltage, on good and bad inputs: run by make eco-copy-test
+# with openroad -no_init -exit.
+#
+# A launch flop drives eight BUFx2 and an AND2 into a capture flop, and a second flop drives the
+# AND2's other input directly, so the AND2 carries the short hold path. At SS with a 247 ps
+# clock the long path has about 8 ps of setup slack. Without the SLVT LEF the swap must fail.
+# With it and a margin of 16 ps, the eight buffers must take their SLVT twins while the AND2,
+# whose hold slack (about 61 ps) is under the floor of 100 ps, and the flops stay LVT, and the
+# path must then meet the margin. A second swap must change nothing, and a higher margin with
+# no floor must take the AND2 as well.
+
+source [file join [file dirname [file normalize [info script]]] .. .. flow eco_setup_vt.tcl]
+
+set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
+set work $::env(ECO_COPY_WORK)
+file mkdir $work
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+define_corners slow
+foreach vt {LVT SLVT} {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+    read_liberty -corner slow $lib
+  }
+}
+
+# design
+set components {}
+set nets {}
+lappend components "- u_launch DFFHQNx1_ASAP7_75t_L + PLACED ( 1080 1080 ) N ;"
+lappend components "- u_fast DFFHQNx1_ASAP7_75t_L + PLACED ( 1080 3240 ) N ;"
+lappend components "- u_capture DFFHQNx1_ASAP7_75t_L + PLACED ( 8640 1080 ) N ;"
+lappend components "- u_join AND2x2_ASAP7_75t_L + PLACED ( 7560 1080 ) N ;"
+set previous "( u_launch QN )"
+for {set index 0} {$index < 8} {incr index} {
+  lappend components "- u_chain_$index BUFx2_ASAP7_75t_L + PLACED ( [expr {2160 + 540 * $index}] 1080 ) N ;"
+  lappend nets "- n$index $previous ( u_chain_$index A ) + USE SIGNAL ;"
+  set previous "( u_chain_$index Y )"
+}
+lappend nets "- n8 $previous ( u_join A ) + USE SIGNAL ;"
+lappend nets "- short ( u_fast QN ) ( u_join B ) + USE SIGNAL ;"
+lappend nets "- d ( u_join Y ) ( u_capture D ) + USE SIGNAL ;"
+lappend nets "- clk ( PIN clk ) ( u_launch CLK ) ( u_fast CLK ) ( u_capture CLK ) + USE SIGNAL ;"
+
+set design "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN eco_setup_vt ;\n"
+append design "UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 10000 10000 ) ;\n"
+append design "COMPONENTS [llength $components] ;\n    [join $components "\n    "]\nEND COMPONENTS\n"
+append design "PINS 1 ;\n    - clk + NET clk + DIRECTION INPUT + USE SIGNAL ;\nEND PINS\n"
+append design "NETS [llength $nets] ;\n    [join $nets "\n    "]\nEND NETS\nEND DESIGN\n"
+set handle [open $work/eco_setup_vt.def w]
+puts -nonewline $handle $design
+close $handle
+read_def $work/eco_setup_vt.def
+create_clock -name clk -period 247 [get_ports clk]
+
+# cases
+set failures 0
+proc expect {name should_pass script} {
+  set failed [catch {uplevel 1 $script} result]
+  if {$failed == !$should_pass} {
+    puts "eco-setup-vt: $name: [expr {$should_pass ? "passed" : "failed"}], as it must ($result)"
+  } else {
+    puts "eco-setup-vt: $name: [expr {$should_pass ? "failed" : "passed"}], which it must not ($result)"
+    incr ::failures
+  }
+}
+
+proc same {got wanted} {
+  if {$got ne $wanted} {
+    error "got {$got}, wanted {$wanted}"
+  }
+  return $got
+}
+
+proc setup_slack {} {
+  get_property [lindex [find_timing_paths -path_delay max] 0] slack
+}
+
+proc at_least {value bound} {
+  if {$value < $bound} {
+    error "$value is under $bound"
+  }
+  return $value
+}
+
+proc masters {} {
+  lmap name {u_launch u_fast u_capture u_join u_chain_0 u_chain_7} {[[[ord::get_db_block] findInst $name] getMaster] getName}
+}
+
+expect "slack before the swap" 1 {at_least [expr {16.0 - [setup_slack]}] 4.0}
+
+set ::env(ADDITIONAL_LEFS) {}
+expect "swap without the SLVT LEF" 0 {setup_paths_to_slvt slow 16.0 100.0 5}
+
+set ::env(ADDITIONAL_LEFS) [list $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+expect "swap under the hold floor" 1 {same [lsort -stride 2 [setup_paths_to_slvt slow 16.0 100.0 5]] {BUFx2_ASAP7_75t_L 8}}
+expect "masters after the swap" 1 {same [masters] \
+  {DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L AND2x2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}}
+expect "slack after the swap" 1 {at_least [setup_slack] 16.0}
+expect "second swap" 1 {same [setup_paths_to_slvt slow 16.0 100.0 5] {}}
+expect "higher margin without a floor" 1 {same [setup_paths_to_slvt slow 1000.0 0.0 5] {AND2x2_ASAP7_75t_L 1}}
+
+if {$failures} {
+  error "eco-setup-vt: $failures cases went the wrong way"
+}
+puts "eco-setup-vt: every case went as it must"
