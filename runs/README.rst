@@ -239,5 +239,17 @@ hold repair. Overflow is from a global route, where one was run.
      - 8,065 + 276
      - 103,496 (signoff's placed cells)
      - run 18's flow from a clean checkout, the same figures; the verdict run
+   * - 20
+     - runs 13 and 18's clone (run 19's routed database) resumed at the ECO with 5222ad7 (``make signoff``)
+     - ECO stopped: its reroute's check found 19, 13, 7, 13 and 8 violations in five attempts; not applied, stopped in the finish
+     - +21.0 ps (ECO's estimate after its repair)
+     - not measured
+     - +8.2 ps (ECO, FF, func)
+     - 0
+     - not reached
+     - not measured
+     - 8,065 + 276 (run 19's)
+     - not measured
+     - the ECO's resizing aimed at 16 ps sized up three cells and rerouted 81 to 129 nets (``runs/20-eco-margin.rst``)
 
 From run 06 on, timing is signoff's or OpenROAD's with propagated clocks, as each row says.
