@@ -2,9 +2,10 @@
 # with openroad -no_init -exit.
 #
 # A launch flop drives eight BUFx2 and an AND2 into a capture flop, and a second flop drives the
-# AND2's other input directly, so the AND2 carries the short hold path. At SS with a 247 ps
-# clock the long path has about 8 ps of setup slack. Without the SLVT LEF the swap must fail.
-# With it and a margin of 16 ps, the eight buffers must take their SLVT twins while the AND2,
+# AND2's other input directly, so the AND2 carries the short hold path. A second pair of flops
+# has nine BUFx2 alone between them, so that a pass meets two paths. At SS with a 247 ps clock
+# the long paths have about 8 ps of setup slack. Without the SLVT LEF the swap must fail. With
+# it and a margin of 16 ps, the seventeen buffers must take their SLVT twins while the AND2,
 # whose hold slack (about 61 ps) is under the floor of 100 ps, and the flops stay LVT, and the
 # path must then meet the margin. A second swap must change nothing, and a higher margin with
 # no floor must take the AND2 as well.
@@ -37,9 +38,18 @@ for {set index 0} {$index < 8} {incr index} {
   set previous "( u_chain_$index Y )"
 }
 lappend nets "- n8 $previous ( u_join A ) + USE SIGNAL ;"
+lappend components "- u_launch_2 DFFHQNx1_ASAP7_75t_L + PLACED ( 1080 5400 ) N ;"
+lappend components "- u_capture_2 DFFHQNx1_ASAP7_75t_L + PLACED ( 8640 5400 ) N ;"
+set previous "( u_launch_2 QN )"
+for {set index 0} {$index < 9} {incr index} {
+  lappend components "- u_second_$index BUFx2_ASAP7_75t_L + PLACED ( [expr {2160 + 540 * $index}] 5400 ) N ;"
+  lappend nets "- m$index $previous ( u_second_$index A ) + USE SIGNAL ;"
+  set previous "( u_second_$index Y )"
+}
+lappend nets "- m9 $previous ( u_capture_2 D ) + USE SIGNAL ;"
 lappend nets "- short ( u_fast QN ) ( u_join B ) + USE SIGNAL ;"
 lappend nets "- d ( u_join Y ) ( u_capture D ) + USE SIGNAL ;"
-lappend nets "- clk ( PIN clk ) ( u_launch CLK ) ( u_fast CLK ) ( u_capture CLK ) + USE SIGNAL ;"
+lappend nets "- clk ( PIN clk ) ( u_launch CLK ) ( u_fast CLK ) ( u_capture CLK ) ( u_launch_2 CLK ) ( u_capture_2 CLK ) + USE SIGNAL ;"
 
 set design "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN eco_setup_vt ;\n"
 append design "UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 10000 10000 ) ;\n"
@@ -87,12 +97,13 @@ proc masters {} {
 }
 
 expect "slack before the swap" 1 {at_least [expr {16.0 - [setup_slack]}] 4.0}
+expect "slack of the second path" 1 {at_least [expr {16.0 - [get_property [lindex [find_timing_paths -to [get_pins u_capture_2/D] -path_delay max] 0] slack]}] 2.0}
 
 set ::env(ADDITIONAL_LEFS) {}
 expect "swap without the SLVT LEF" 0 {setup_paths_to_slvt slow 16.0 100.0 5}
 
 set ::env(ADDITIONAL_LEFS) [list $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
-expect "swap under the hold floor" 1 {same [lsort -stride 2 [setup_paths_to_slvt slow 16.0 100.0 5]] {BUFx2_ASAP7_75t_L 8}}
+expect "swap under the hold floor" 1 {same [lsort -stride 2 [setup_paths_to_slvt slow 16.0 100.0 5]] {BUFx2_ASAP7_75t_L 17}}
 expect "masters after the swap" 1 {same [masters] \
   {DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L AND2x2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}}
 expect "slack after the swap" 1 {at_least [setup_slack] 16.0}
