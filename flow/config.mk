@@ -96,6 +96,12 @@ export ECO_CLOCK_SLEW_PS = 60
 # took the worst setup path from +1.7 to +55.8 ps and the block to +27.3 ps, with hold unchanged.
 export ECO_VT_MARGIN     = 16
 export ECO_VT_HOLD_FLOOR = 15
+# Likewise the logic cells on paths with less hold slack than ECO_RVT_HOLD_MARGIN at FF take their RVT
+# twins, unless their setup slack at SS is under ECO_RVT_SETUP_FLOOR. Flat timing of a block within
+# its top level can read hold some picoseconds worse than the block alone. On run 21's layout 62
+# cells on 21 paths took hold at FF from +1.5 to +6.5 ps, with setup unchanged at +16.9 ps.
+export ECO_RVT_HOLD_MARGIN = 8
+export ECO_RVT_SETUP_FLOOR = 60
 # The ECO's resizing repairs only what misses, so that it changes as few nets as it can. Its setup
 # repair aims 8 ps over zero, since a rerouted net's extracted delay can exceed its estimate: in
 # run 14 a pin swap that the ECO read at +0.1 ps was -4.7 ps at sign-off. Run 20 aimed it at 16 ps,

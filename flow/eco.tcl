@@ -161,6 +161,15 @@ puts "eco: [count_total $setup_vt] logic cells on paths under $::env(ECO_VT_MARG
 # and pin read 27.3 ps or more, until the SDC was read again.
 read_sdc $::env(PCU_SDC)
 
+# hold by threshold voltage
+# Likewise the logic cells on paths under the hold margin at FF take their slower RVT twins, unless
+# their setup slack at SS is under the floor. Run 21 signed off with 1.5 ps of hold at FF after the
+# tree stage had repaired hold to 12 ps.
+set hold_vt [hold_paths_to_rvt fast $::env(ECO_RVT_HOLD_MARGIN) $::env(ECO_RVT_SETUP_FLOOR) 5]
+puts "eco: [count_total $hold_vt] logic cells on paths under $::env(ECO_RVT_HOLD_MARGIN) ps of hold take their RVT twins\
+  ([dict size $hold_vt] masters: $hold_vt)"
+read_sdc $::env(PCU_SDC)
+
 report_misses before
 set before_places [cell_places]
 set before [net_records $before_places]

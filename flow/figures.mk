@@ -17,7 +17,7 @@ FIGURES_SDC := $(FIGURES_ROOT)/constraints/pcu.sdc
 include $(FIGURES_ROOT)/flow/threshold.mk
 FIGURES_PLATFORM := $(FLOW_HOME)/platforms/asap7
 figures_platform = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(FIGURES_ROOT)/flow/config.mk \
-  -f $(FIGURES_PLATFORM)/config.mk PLATFORM_DIR=$(FIGURES_PLATFORM) ASAP7_USE_VT='$(LATE_VT)' \
+  -f $(FIGURES_PLATFORM)/config.mk PLATFORM_DIR=$(FIGURES_PLATFORM) ASAP7_USE_VT='$(ECO_VT)' \
   --eval 'figures-print: ; @echo $$($(1)) $$(ADDITIONAL_LIBS)' figures-print)
 FIGURES_SLOW_LIBS = $(call figures_platform,WC_NLDM_LIB_FILES)
 FIGURES_FAST_LIBS = $(call figures_platform,BC_NLDM_LIB_FILES)

@@ -23,6 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # the clock tree and the stages after it, with the SLVT views beside LVT (flow/threshold.mk)
 include $(PCU_ROOT)/flow/threshold.mk
 ORFS_LATE = $(ORFS) ASAP7_USE_VT='$(LATE_VT)' DONT_USE_CELLS='$(FLOW_DONT_USE) *_ASAP7_75t_SL'
+ORFS_ECO = $(ORFS) ASAP7_USE_VT='$(ECO_VT)' DONT_USE_CELLS='$(FLOW_DONT_USE) *_ASAP7_75t_SL *_ASAP7_75t_R'
 
 # Each stage reruns when the content of its inputs changes: a stamp holds their hash and is
 # rewritten only when the hash moves. A stage reads only its own sections of config.mk.
@@ -77,7 +78,7 @@ $(FLOW_WORK)/stamps/route: FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),libraries|routing,$(LATE_VT))
 
 $(FLOW_WORK)/stamps/eco: FORCE
-	$(call content_stamp,$(ECO_INPUTS),libraries|eco,$(LATE_VT))
+	$(call content_stamp,$(ECO_INPUTS),libraries|eco,$(ECO_VT))
 
 # synthesis
 $(FLOW_WORK)/synth.done: $(FLOW_WORK)/stamps/synth
@@ -140,14 +141,14 @@ $(FLOW_RESULTS)/5_3_route_unfixed.odb: $(FLOW_WORK)/route.done
 ECO_TIME_LIMIT ?= 120m
 ECO_ROUNDS ?= 3
 $(FLOW_WORK)/eco.done: $(FLOW_RESULTS)/5_3_route_unfixed.odb $(FLOW_WORK)/stamps/eco
-	$(ORFS_LATE) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	$(ORFS_ECO) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_EXTRACT_DB=$(FLOW_RESULTS)/5_3_route_unfixed.odb ECO_EXTRACT_SPEF=$(FLOW_OBJECTS)/5_4_eco_unfixed.spef
 	@rm -f $(FLOW_RESULTS)/5_5_eco_*.odb $(FLOW_RESULTS)/5_5_eco_*.odb.rerouted $(FLOW_OBJECTS)/5_5_eco_*.spef
 	db=$(FLOW_RESULTS)/5_3_route_unfixed.odb; spef=$(FLOW_OBJECTS)/5_4_eco_unfixed.spef; \
 	status="not applied: no round ran"; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  out=$(FLOW_RESULTS)/5_5_eco_$$round.odb; \
-	  timeout --kill-after=60 $(ECO_TIME_LIMIT) $(ORFS_LATE) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco.tcl \
+	  timeout --kill-after=60 $(ECO_TIME_LIMIT) $(ORFS_ECO) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco.tcl \
 	    RUN_LOG_NAME_STEM=5_5_eco_$$round ECO_ROUND=$$round ECO_INPUT_DB=$$db ECO_INPUT_SPEF=$$spef ECO_OUTPUT_DB=$$out; \
 	  code=$$?; \
 	  if [ $$code -eq 124 ] || [ $$code -eq 137 ]; then \
@@ -159,7 +160,7 @@ $(FLOW_WORK)/eco.done: $(FLOW_RESULTS)/5_3_route_unfixed.odb $(FLOW_WORK)/stamps
 	  if [ "$$(cat $$out.rerouted)" = 0 ]; then status=applied; break; fi; \
 	  status="not applied: round $$round of $(ECO_ROUNDS) still rerouted $$(cat $$out.rerouted) nets"; \
 	  spef=$(FLOW_OBJECTS)/5_5_eco_$$round.spef; \
-	  $(ORFS_LATE) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_$${round}_extract \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_$${round}_extract \
 	    ECO_EXTRACT_DB=$$out ECO_EXTRACT_SPEF=$$spef || { status="not applied: the extraction of round $$round stopped"; break; }; \
 	done; \
 	echo "$$status" > $(FLOW_WORK)/eco.status; \
@@ -170,8 +171,8 @@ $(FLOW_WORK)/eco.done: $(FLOW_RESULTS)/5_3_route_unfixed.odb $(FLOW_WORK)/stamps
 
 # final report, netlist, parasitics and GDS
 $(FLOW_WORK)/finish.done: $(FLOW_WORK)/eco.done
-	$(ORFS_LATE) do-finish
-	$(ORFS_LATE) do-gds
+	$(ORFS_ECO) do-finish
+	$(ORFS_ECO) do-gds
 	@touch $@
 
 # The ECO's copy of rerouted wiring, its reading of the router's log, its swap of the clock tree

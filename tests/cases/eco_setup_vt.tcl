@@ -1,4 +1,4 @@
-# The ECO's setup repair by threshold voltage, on good and bad inputs: run by make eco-copy-test
+# The ECO's setup and hold repair by threshold voltage, on good and bad inputs: run by make eco-copy-test
 # with openroad -no_init -exit.
 #
 # A launch flop drives eight BUFx2 and an AND2 into a capture flop, and a second flop drives the
@@ -7,8 +7,12 @@
 # the long paths have about 8 ps of setup slack. Without the SLVT LEF the swap must fail. With
 # it and a margin of 16 ps, the seventeen buffers must take their SLVT twins while the AND2,
 # whose hold slack (about 61 ps) is under the floor of 100 ps, and the flops stay LVT, and the
-# path must then meet the margin. A second swap must change nothing, and a higher margin with
-# no floor must take the AND2 as well.
+# path must then meet the margin. A second swap must change nothing. A third flop pair has two
+# BUFx2 alone between them, a short hold path. Without the RVT LEF, and then without the RVT
+# Liberty views, the hold swap must fail. With both, a hold margin of 100 ps and a setup floor of 100 ps, the two buffers must take their RVT
+# twins while the AND2, whose setup slack is under the floor, stays LVT, and hold must improve; a
+# second hold swap must change nothing. Last, a higher setup margin with no floor must take the
+# AND2 to SLVT.
 
 source [file join [file dirname [file normalize [info script]]] .. .. flow eco_setup_vt.tcl]
 
@@ -47,9 +51,16 @@ for {set index 0} {$index < 9} {incr index} {
   set previous "( u_second_$index Y )"
 }
 lappend nets "- m9 $previous ( u_capture_2 D ) + USE SIGNAL ;"
+lappend components "- u_launch_3 DFFHQNx1_ASAP7_75t_L + PLACED ( 1080 7560 ) N ;"
+lappend components "- u_hold_0 BUFx2_ASAP7_75t_L + PLACED ( 2160 7560 ) N ;"
+lappend components "- u_hold_1 BUFx2_ASAP7_75t_L + PLACED ( 2700 7560 ) N ;"
+lappend components "- u_capture_3 DFFHQNx1_ASAP7_75t_L + PLACED ( 4320 7560 ) N ;"
+lappend nets "- h0 ( u_launch_3 QN ) ( u_hold_0 A ) + USE SIGNAL ;"
+lappend nets "- h1 ( u_hold_0 Y ) ( u_hold_1 A ) + USE SIGNAL ;"
+lappend nets "- h2 ( u_hold_1 Y ) ( u_capture_3 D ) + USE SIGNAL ;"
 lappend nets "- short ( u_fast QN ) ( u_join B ) + USE SIGNAL ;"
 lappend nets "- d ( u_join Y ) ( u_capture D ) + USE SIGNAL ;"
-lappend nets "- clk ( PIN clk ) ( u_launch CLK ) ( u_fast CLK ) ( u_capture CLK ) ( u_launch_2 CLK ) ( u_capture_2 CLK ) + USE SIGNAL ;"
+lappend nets "- clk ( PIN clk ) ( u_launch CLK ) ( u_fast CLK ) ( u_capture CLK ) ( u_launch_2 CLK ) ( u_capture_2 CLK ) ( u_launch_3 CLK ) ( u_capture_3 CLK ) + USE SIGNAL ;"
 
 set design "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN eco_setup_vt ;\n"
 append design "UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 10000 10000 ) ;\n"
@@ -92,6 +103,10 @@ proc at_least {value bound} {
   return $value
 }
 
+proc hold_slack {pin} {
+  get_property [lindex [find_timing_paths -to [get_pins $pin] -path_delay min] 0] slack
+}
+
 proc masters {} {
   lmap name {u_launch u_fast u_capture u_join u_chain_0 u_chain_7} {[[[ord::get_db_block] findInst $name] getMaster] getName}
 }
@@ -108,6 +123,23 @@ expect "masters after the swap" 1 {same [masters] \
   {DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L AND2x2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}}
 expect "slack after the swap" 1 {at_least [setup_slack] 16.0}
 expect "second swap" 1 {same [setup_paths_to_slvt slow 16.0 100.0 5] {}}
+# hold
+set lefs [list $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set ::env(ADDITIONAL_LEFS) $lefs
+expect "hold swap without the RVT LEF" 0 {hold_paths_to_rvt slow 100.0 100.0 5}
+set ::env(ADDITIONAL_LEFS) [concat $lefs [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]]
+set hold_before [hold_slack u_capture_3/D]
+expect "hold swap without the RVT Liberty views" 0 {hold_paths_to_rvt slow 100.0 100.0 5}
+foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*]] {
+  read_liberty -corner slow $lib
+}
+expect "hold swap over the setup floor" 1 {same [hold_paths_to_rvt slow 100.0 100.0 5] {BUFx2_ASAP7_75t_L 2}}
+expect "masters after the hold swap" 1 {same [lmap name {u_hold_0 u_hold_1 u_join u_launch_3} \
+  {[[[ord::get_db_block] findInst $name] getMaster] getName}] \
+  {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R AND2x2_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L}}
+expect "hold after the swap" 1 {at_least [expr {[hold_slack u_capture_3/D] - $hold_before}] 1.0}
+expect "second hold swap" 1 {same [hold_paths_to_rvt slow 100.0 100.0 5] {}}
+
 expect "higher margin without a floor" 1 {same [setup_paths_to_slvt slow 1000.0 0.0 5] {AND2x2_ASAP7_75t_L 1}}
 
 if {$failures} {
