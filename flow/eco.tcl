@@ -153,7 +153,7 @@ proc write_changed {count} {
 # margin is kept at sign-off. The repair below then finds little or nothing to do. Every round
 # does this, since it never reopens the layout.
 source $::eco_dir/eco_setup_vt.tcl
-set setup_vt [setup_paths_to_slvt slow $::env(ECO_VT_MARGIN) $::env(ECO_VT_HOLD_FLOOR) 5]
+set setup_vt [paths_to_twins setup slow $::env(ECO_VT_MARGIN) $::env(ECO_VT_HOLD_FLOOR) 5]
 puts "eco: [count_total $setup_vt] logic cells on paths under $::env(ECO_VT_MARGIN) ps take their SLVT twins\
   ([dict size $setup_vt] masters: $setup_vt)"
 
@@ -165,7 +165,7 @@ read_sdc $::env(PCU_SDC)
 # Likewise the logic cells on paths under the hold margin at FF take their slower RVT twins, unless
 # their setup slack at SS is under the floor. Run 21 signed off with 1.5 ps of hold at FF after the
 # tree stage had repaired hold to 12 ps.
-set hold_vt [hold_paths_to_rvt fast $::env(ECO_RVT_HOLD_MARGIN) $::env(ECO_RVT_SETUP_FLOOR) 5]
+set hold_vt [paths_to_twins hold fast $::env(ECO_RVT_HOLD_MARGIN) $::env(ECO_RVT_SETUP_FLOOR) 5]
 puts "eco: [count_total $hold_vt] logic cells on paths under $::env(ECO_RVT_HOLD_MARGIN) ps of hold take their RVT twins\
   ([dict size $hold_vt] masters: $hold_vt)"
 read_sdc $::env(PCU_SDC)

@@ -115,32 +115,32 @@ expect "slack before the swap" 1 {at_least [expr {16.0 - [setup_slack]}] 4.0}
 expect "slack of the second path" 1 {at_least [expr {16.0 - [get_property [lindex [find_timing_paths -to [get_pins u_capture_2/D] -path_delay max] 0] slack]}] 2.0}
 
 set ::env(ADDITIONAL_LEFS) {}
-expect "swap without the SLVT LEF" 0 {setup_paths_to_slvt slow 16.0 100.0 5}
+expect "swap without the SLVT LEF" 0 {paths_to_twins setup slow 16.0 100.0 5}
 
 set ::env(ADDITIONAL_LEFS) [list $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
-expect "swap under the hold floor" 1 {same [lsort -stride 2 [setup_paths_to_slvt slow 16.0 100.0 5]] {BUFx2_ASAP7_75t_L 17}}
+expect "swap under the hold floor" 1 {same [lsort -stride 2 [paths_to_twins setup slow 16.0 100.0 5]] {BUFx2_ASAP7_75t_L 17}}
 expect "masters after the swap" 1 {same [masters] \
   {DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L AND2x2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}}
 expect "slack after the swap" 1 {at_least [setup_slack] 16.0}
-expect "second swap" 1 {same [setup_paths_to_slvt slow 16.0 100.0 5] {}}
+expect "second swap" 1 {same [paths_to_twins setup slow 16.0 100.0 5] {}}
 # hold
 set lefs [list $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set ::env(ADDITIONAL_LEFS) $lefs
-expect "hold swap without the RVT LEF" 0 {hold_paths_to_rvt slow 100.0 100.0 5}
+expect "hold swap without the RVT LEF" 0 {paths_to_twins hold slow 100.0 100.0 5}
 set ::env(ADDITIONAL_LEFS) [concat $lefs [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]]
 set hold_before [hold_slack u_capture_3/D]
-expect "hold swap without the RVT Liberty views" 0 {hold_paths_to_rvt slow 100.0 100.0 5}
+expect "hold swap without the RVT Liberty views" 0 {paths_to_twins hold slow 100.0 100.0 5}
 foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*]] {
   read_liberty -corner slow $lib
 }
-expect "hold swap over the setup floor" 1 {same [hold_paths_to_rvt slow 100.0 100.0 5] {BUFx2_ASAP7_75t_L 2}}
+expect "hold swap over the setup floor" 1 {same [paths_to_twins hold slow 100.0 100.0 5] {BUFx2_ASAP7_75t_L 2}}
 expect "masters after the hold swap" 1 {same [lmap name {u_hold_0 u_hold_1 u_join u_launch_3} \
   {[[[ord::get_db_block] findInst $name] getMaster] getName}] \
   {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R AND2x2_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L}}
 expect "hold after the swap" 1 {at_least [expr {[hold_slack u_capture_3/D] - $hold_before}] 1.0}
-expect "second hold swap" 1 {same [hold_paths_to_rvt slow 100.0 100.0 5] {}}
+expect "second hold swap" 1 {same [paths_to_twins hold slow 100.0 100.0 5] {}}
 
-expect "higher margin without a floor" 1 {same [setup_paths_to_slvt slow 1000.0 0.0 5] {AND2x2_ASAP7_75t_L 1}}
+expect "higher margin without a floor" 1 {same [paths_to_twins setup slow 1000.0 0.0 5] {AND2x2_ASAP7_75t_L 1}}
 
 if {$failures} {
   error "eco-setup-vt: $failures cases went the wrong way"
