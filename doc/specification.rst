@@ -293,12 +293,15 @@ output registers' gates, whose enable follows ``rast_ready``, and in run 11 they
 mean and their gating checks missed before routing. A gate nested below a leaf gate, or a leaf gate that drives more than
 registers, keeps its own tree from the builder.
 
-The memories are clocked at about the depth of the registers. A register file's clock pin hangs two BUFx12 below
-the regional gate of its section, beside the pin. The two bank gates of the record store are copied so that each
-record macro has its own gate beside its clock pin, taken up to ICGx5 for the macro's 25 fF pin, and each gate
-hangs one BUFx12 below a regional gate of the free clock. Their enable follows ``rast_ready``, which arrives 400 ps
-into the cycle, and a bank gate takes the clock about 50 ps ahead of the registers, so that enable path is one of
-the tightest in the block.
+The memories are clocked at about the depth of the registers, one cell below a regional gate or buffer as a
+register is. A register file's clock pin hangs one BUFx12 below the regional gate of its section, beside the pin.
+The two bank gates of the record store are copied so that each record macro has its own gate beside its clock pin,
+taken up to ICGx5 for the macro's 25 fF pin, and each gate hangs straight on a regional buffer of the free clock.
+Their enable follows ``rast_ready``, which arrives 400 ps into the cycle, and a bank gate takes the clock 13 to
+22 ps ahead of the registers' mean at SS (run 21). Run 19's tree had two BUFx12 ahead of a register file's pin and
+one ahead of a bank gate, and clocked the memories 32 ps after the registers' mean at SS, 20 to 50 ps after the
+registers beside them (``runs/19-clock-trace.tcl``). In run 21 the memories' clock pins average 292.7 ps against
+279.9 ps for the registers.
 
 The coarse gates exist only as their copies, so each gate sits beside the registers that it clocks. Its enable
 flop stays where placement put it and reaches its copies over a net that repair buffers after the tree. A copy
@@ -309,16 +312,18 @@ The leaf gate copies take the clock about 40 ps ahead of their registers. Where 
 for the output registers behind ``rast_ready``, that is the margin the gate's setup check loses against a
 register's.
 
-The tree is built, placed and routed in LVT, as every other cell is up to detailed routing. The routed ECO then
-gives each buffer, inverter and gate of the ``clk`` tree its SLVT twin (``flow/eco_vt.tcl``): in the kit's LEF the
-twin has the LVT cell's outline, pins and obstructions and differs only in its threshold implants, so the swap
-moves no pin and changes no wire. That is 1,822 cells, under 2% of the standard cells against the specification's
-bound of 35% SLVT. The swap comes before the ECO reads its timing, so that the port budgets count from the new mean
-arrival. The ECO's own repair keeps to LVT, and its fill takes SLVT fillers in the gaps beside SLVT cells, as
-the detailed placer requires. The fabric clock's tree stays LVT. On run 16's layout with
-its extraction, the swap took the ``clk`` registers' arrivals at SS from 302.5 to 362.7 ps to 260.2 to 313.1 ps,
-setup at SS from +8.1 to +14.4 ps and hold at FF from +6.2 to +8.2 ps; the tree's power at typical activity rose
-by about a seventh (``runs/18-slvt-clock-tree.rst``).
+The tree is built in LVT, and once it is built each buffer, inverter and gate of the ``clk`` tree takes its SLVT
+twin (``flow/post_cts.tcl`` with ``flow/eco_vt.tcl``): in the kit's LEF the twin has the LVT cell's outline, pins
+and obstructions and differs only in its threshold implants, so the swap moves no pin. That is 1,812 cells, under 2%
+of the standard cells against the specification's bound of 35% SLVT. The swap comes before the SDC is read again
+after the tree, so the port registers, hold repair and routing all see the tree that is signed off, and the tree
+stage and every stage after it load the SLVT views beside LVT (``flow/threshold.mk``). Every repair keeps to LVT,
+and the fill takes SLVT fillers in the gaps beside SLVT cells, as the detailed placer requires. The routed ECO
+swaps any tree cell that has joined since. The fabric clock's tree stays LVT. Runs 18 and 19 made the same swap
+only in the routed ECO: on run 16's layout with its extraction it took the ``clk`` registers' arrivals at SS from
+302.5 to 362.7 ps to 260.2 to 313.1 ps, and the tree's power at typical activity rose by about a seventh
+(``runs/18-slvt-clock-tree.rst``). With the swap at the tree stage, hold repair there inserted 5,762 buffers against
+run 19's 8,065 (run 21).
 
 The flow's clock nets are routed on M4 to M7 and estimated on M5 (19.3 ohm/um and 0.17 fF/um). The six trunk nets,
 from the root to the quadrant buffers, carry a non-default rule of twice the spacing. The root's wire to the centre
@@ -344,7 +349,8 @@ FF. The latest registers are then 19 free groups behind the same two stand-ins. 
 those groups and one leaf gate to earlier points of their trees, every branch estimated under 350 ps, with 60 hold
 buffers, but its reroute did not finish clean and the layout was not written (``runs/17-late-branches.rst``).
 With the tree's cells in SLVT (runs 18 and 19) the script reads 260.2 to 326.2 ps and 65.9 ps of skew at SS, and
-231.9 ps and 45.1 ps at FF, within both bounds.
+231.9 ps and 45.1 ps at FF, within both bounds. Run 21, with the swap at the tree stage and the memories one cell
+below their regional cells, reads 259.3 to 320.4 ps and 61.1 ps at SS, and 226.9 ps and 41.3 ps at FF.
 
 Test
 ----
@@ -560,18 +566,24 @@ stage at the SS corner. A fakeram read
 costs 218 ps in its typical view, 240 ps with the 10% derate, so read data goes straight into flops. ``rast_ready``
 arrives 400 ps into the cycle and drives only the output-stage control and the bank read enables.
 
-What the routed layout still misses is repaired by an ECO on its extracted parasitics (``make eco``), in up to
-three rounds. The first round moves port-register gates towards the mean clock arrival and splits long clock
-leaves, then repairs slew, setup (8 ps over zero) and, where it misses, hold. We reroute only the nets that it
-changed, the nets of the cells within 0.2 um of a new or moved cell, and the nets whose M1 or M2 wires pass within
-0.1 um of one. The router runs in a scratch session on the patched layout written as DEF, in which every other net
-is held as fixed special wiring with its vias and patches, so it can move nothing else. Their wiring is then copied
-back and compared shape by shape. Against held wiring the router keeps its spacing but not its corner-spacing rule
-(run 14), so the router's checker then runs around each rerouted net's wiring with every net regular, and the held
-net of each violation is rerouted as well; so is the held net of a violation that the router itself leaves, and
-where both nets of a violation are rerouted ones, both are routed afresh (run 17 stopped on such a violation, at a
-patch that the router wrote and did not count). In the ECO's own session the router reworked untouched nets over
-the whole die, about 12 minutes a pass, and ended runs 12 and 13 with violations. While it repairs, the ECO
-estimates each net that it changes from placement, and in run 15 it read its one setup endpoint at +8.3 ps where
-sign-off's extraction read -4.4 ps. So each round's layout is extracted again, and the next round repairs only what
-that extraction still misses; the rounds end at the first that changes nothing (run 16).
+What the routed layout still misses is repaired by an ECO on its extracted parasitics (``make eco``), in up to three
+rounds. Each round first gives the logic cells on every path with less than 16 ps of setup slack at SS their SLVT
+twins, except a cell whose hold slack is under 15 ps, since the twin is faster at every corner, and then gives the
+logic cells on every path with less than 8 ps of hold slack at FF their slower RVT twins, except a cell whose setup
+slack at SS is under 60 ps. Neither moves a cell or changes a wire, so the extraction still holds and the margins
+are kept at sign-off (runs 20, 21 and 23). The first round then moves port-register gates towards the mean clock
+arrival and splits long clock leaves, and repairs slew, setup (8 ps over zero) and, where it misses, hold. At 16 ps
+over zero the resizing repair sized up three cells in run 20 and rerouted 81 to 129 nets, and the check of that
+reroute never came clean. We reroute only the nets that it changed, the nets of the cells within 0.2 um of a new or
+moved cell, and the nets whose M1 or M2 wires pass within 0.1 um of one. The router runs in a scratch session on the
+patched layout written as DEF, in which every other net is held as fixed special wiring with its vias and patches,
+so it can move nothing else. Their wiring is then copied back and compared shape by shape. Against held wiring the
+router keeps its spacing but not its corner-spacing rule (run 14), so the router's checker then runs around each
+rerouted net's wiring with every net regular, and the held net of each violation is rerouted as well; so is the held
+net of a violation that the router itself leaves, and where both nets of a violation are rerouted ones, both are
+routed afresh (run 17 stopped on such a violation, at a patch that the router wrote and did not count). In the ECO's
+own session the router reworked untouched nets over the whole die, about 12 minutes a pass, and ended runs 12 and 13
+with violations. While it repairs, the ECO estimates each net that it changes from placement, and in run 15 it read
+its one setup endpoint at +8.3 ps where sign-off's extraction read -4.4 ps. So each round's layout is extracted
+again, and the next round repairs only what that extraction still misses; the rounds end at the first that changes
+nothing (run 16).

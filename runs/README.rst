@@ -251,5 +251,41 @@ hold repair. Overflow is from a global route, where one was run.
      - 8,065 + 276 (run 19's)
      - not measured
      - the ECO's resizing aimed at 16 ps sized up three cells and rerouted 81 to 129 nets (``runs/20-eco-margin.rst``)
+   * - 21
+     - bd24733 from a clean checkout, taken to d1ac6c4 in routing and to 13b9698 after its first ECO round stopped (``make signoff``)
+     - GDS and full sign-off, ``SIGNOFF PASS``, every step of ``make signoff`` passed; the ECO ran two rounds (2 and 0 nets rerouted)
+     - +16.9 ps (signoff, extracted)
+     - 0 (signoff)
+     - +1.5 ps (signoff, FF, func)
+     - 0
+     - 0 (router and ECO's check); signoff's routing and drc passed
+     - 14,109 um\ :sup:`2` (signoff)
+     - 5,762 + 236
+     - 101,138 (signoff's placed cells)
+     - ``clk`` tree in SLVT from the tree stage, memories one cell below their regional cells, setup repaired by SLVT twins in the ECO (``runs/21-slvt-tree-stage.rst``)
+   * - 22
+     - runs 13 and 18's clone (run 19's routed database) resumed at the ECO with f19583f less bd24733 (``make signoff``, study)
+     - GDS and full sign-off, ``SIGNOFF FAIL`` on ``record`` alone (setup moved from the recorded +1.7 ps)
+     - +27.3 ps (signoff, extracted)
+     - 0 (signoff)
+     - +8.2 ps (signoff, FF, func)
+     - 0
+     - 0 (router and ECO's check); signoff's routing and drc passed
+     - 14,282 um\ :sup:`2` (signoff)
+     - 8,065 + 276 (run 19's)
+     - 103,496 (signoff's placed cells)
+     - the ECO's setup swap alone on run 19's layout, 16 SLVT logic cells; not a verdict (``runs/21-slvt-tree-stage.rst``)
+   * - 23
+     - run 21's clone resumed at the ECO with a6dd0ac (``make signoff``)
+     - GDS and full sign-off, ``SIGNOFF PASS``, every step of ``make signoff`` passed; the ECO ran two rounds (2 and 0 nets rerouted)
+     - +16.9 ps (signoff, extracted)
+     - 0 (signoff)
+     - +6.5 ps (signoff, FF, func and shift)
+     - 0
+     - 0 (router and ECO's check); signoff's routing and drc passed
+     - 14,109 um\ :sup:`2` (signoff)
+     - 5,762 + 236 (run 21's)
+     - 101,138 (signoff's placed cells)
+     - run 21 with the ECO's hold swap, 67 RVT logic cells; the verdict run (``runs/21-slvt-tree-stage.rst``)
 
 From run 06 on, timing is signoff's or OpenROAD's with propagated clocks, as each row says.

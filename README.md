@@ -7,49 +7,52 @@ bounds and scissors the triangle and drops what can produce no pixel. Survivors 
 512-bit records, up to two per cycle, towards the rasterizer. The block has two cull lanes and seven SRAM macros,
 and it is hardened flat on ASAP7 at 1.125 GHz and placed eight times in the GPU.
 
-![Routed layout of run 19, standard cells coloured by unit](doc/layout.png)
+![Routed layout of run 23, standard cells coloured by unit](doc/layout.png)
 
-**Status: `SIGNOFF PASS` at run 19.** The figures below come from run 19, `make signoff` from a clean checkout of
-commit 33f9b20, taken to afae728 while it was in placement (2 h 27 min on 8 threads; the commits differ only in the
-ECO's fill, a comment and the specification, and the ECO's inputs were read after the pull). Its own sign-off step
-ended `SIGNOFF PASS pcu: 28 passed`, and every one of its 12 steps passed, the project's own scripts included
-(`runs/18-slvt-clock-tree.rst`). The clone has no locked limits beside it, so `lock` was judged by `signoff run
---only lock` in the project's checkout, and passed. The pending list is empty. `signoff run --release` on run 19's
-layout also ended `SIGNOFF PASS pcu: 28 passed`, and release 2.0 (tag `v2.0`) is cut from run 19. Its hand-off views
-are those that `doc/integration.rst` describes, and they replace release 1.0's (run 10).
+**Status: `SIGNOFF PASS` at run 23.** The figures below come from run 23. Its stages up to the routed layout ran
+in run 21, `make signoff` from a clean checkout of commit bd24733, whose inputs for those stages are those of the
+later commits. The clone was then brought to a6dd0ac and `make signoff` run again, which reran only the routed ECO
+and what follows (`runs/21-slvt-tree-stage.rst`). Its own sign-off step ended `SIGNOFF PASS pcu: 28 passed`, and
+every one of its 12 steps passed, the project's own scripts included. The clone has no locked limits beside it, so
+`lock` was judged by `signoff run --only lock` in the project's checkout, and passed. The pending list is empty.
+The latest release is still 2.0 (tag `v2.0`), cut from run 19, whose hand-off views `doc/integration.rst`
+describes; no release has been cut from run 23.
 
-Closed since run 16: the project's clock insertion bound (326.2 ps at SS against 355.5 ps; run 16: 362.7 ps), by
-giving the `clk` tree's 1,822 buffers and gates their SLVT twins in the routed ECO, which needs no rerouting.
+Closed since run 19: setup at SS now has 16.9 ps of margin (run 19: 1.7 ps), the port window 11.8 ps (run 19:
+2.3 ps), and the memories sit one cell below their regional cells like the registers (their clock pins average
+292.7 ps at SS against 279.9 ps for the registers; run 19: 314.3 against 282.1). The `clk` tree takes its SLVT
+cells at the tree stage, so that hold repair and routing see it, and the routed ECO repairs setup and hold by giving
+logic cells their SLVT or RVT twins, which reroutes nothing. Hold at FF is 6.5 ps (run 19: 8.2 ps).
 
 ## Targets and measured results
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| compute clock at SS, 0.63 V, 100 C | 888.8 ps, setup uncertainty 27 ps | met: setup slack +1.7 ps, routed and extracted | run 19, signoff |
-| hold at SS, TT and FF | 8 ps uncertainty | met: +33.7 ps at SS, +18.4 ps at TT, +8.2 ps at FF | run 19, signoff |
-| fabric clock | 2.5 ns, asynchronous | met at every corner | run 19, signoff |
-| scan shift | 200 MHz on both clocks | setup and hold met; every chain shifts in simulation | run 19, signoff and `make scan-sim` |
-| port registers near the mean clock arrival | 5% of the period (44 ps) | met: 42.1 ps at SS, 32.9 ps at TT, 27.7 ps at FF | run 19, signoff |
-| clock-pin slew | 60 ps at TT | met: 42.0 ps | run 19, signoff |
-| data slew | 320 ps at SS | met: 278.5 ps | run 19, signoff |
+| compute clock at SS, 0.63 V, 100 C | 888.8 ps, setup uncertainty 27 ps | met: setup slack +16.9 ps, routed and extracted | run 23, signoff |
+| hold at SS, TT and FF | 8 ps uncertainty | met: +33.7 ps at SS, +18.3 ps at TT, +6.5 ps at FF | run 23, signoff |
+| fabric clock | 2.5 ns, asynchronous | met at every corner | run 23, signoff |
+| scan shift | 200 MHz on both clocks | setup and hold met; every chain shifts in simulation | run 23, signoff and `make scan-sim` |
+| port registers near the mean clock arrival | 5% of the period (44 ps) | met: 32.6 ps at SS, 27.8 ps at TT, 25.5 ps at FF | run 23, signoff |
+| clock-pin slew | 60 ps at TT | met: 46.6 ps | run 23, signoff |
+| data slew | 320 ps at SS | met: 293.3 ps at SS, 305.7 ps at FF | run 23, signoff |
 | sustained throughput | at least 1.0 primitive per lane per cycle | 1.0 (`bench_cull_rate`) | bench `test=workload` |
-| latency, descriptor to record | at most 13 cycles | 13 (`bench_latency_cycles`, judged by the goals check) | bench `test=latency`, run 19 |
+| latency, descriptor to record | at most 13 cycles | 13 (`bench_latency_cycles`, judged by the goals check) | bench `test=latency`, run 23 |
 | backlog drain | two records per cycle | 2.0 (`bench_drain_rate`) | bench `test=backpressure` |
-| outline | 1.25:1, long edges west and east, at most 43,600 um2 | 186.966 x 233.168 um (43,594 um2), the frozen outline; 50.2% routed | run 19, signoff and `make figures` |
-| routing layers | M1 to M7 signals, M8 and M9 supply | as set; signoff's routing and drc checks passed | run 19, signoff |
-| static IR drop | at most 2% per rail, 2 mW per macro | 0.95% (6.7 mV) | run 19, signoff |
-| power at full load | estimate | 104.8 mW at TT | run 19, signoff |
-| SLVT share | at most 35% of cells | 1.76% (the `clk` tree's buffers and gates) | run 19, `make figures` |
-| idle standard-cell power | at most 15% of full load | 8.5% empty, 7.9% stalled | run 19, `make figures` |
-| flops behind clock gates | at least 90% | 94.5% | run 19, `make figures` |
-| clock tree (project's bound) | insertion 355.5 ps, skew 88.9 ps | 326.2 ps and 65.9 ps at SS, 231.9 ps and 45.1 ps at FF | run 19, `make figures` |
-| planned size | 100,000 cells at most | 92,077 cells after synthesis with buffers and ties (signoff's `synth_cells`); 103,496 placed at run 19's sign-off, as at runs 13 and 16 | run 19 |
+| outline | 1.25:1, long edges west and east, at most 43,600 um2 | 186.966 x 233.168 um (43,594 um2), the frozen outline; 49.8% routed | run 23, signoff and `make figures` |
+| routing layers | M1 to M7 signals, M8 and M9 supply | as set; signoff's routing and drc checks passed | run 23, signoff |
+| static IR drop | at most 2% per rail, 2 mW per macro | 0.95% (6.7 mV) | run 23, signoff |
+| power at full load | estimate | 104.2 mW at TT | run 23, signoff |
+| SLVT share | at most 35% of cells | 1.80% (the `clk` tree's buffers and gates, and 11 logic cells); RVT 0.07% | run 23, `make figures` |
+| idle standard-cell power | at most 15% of full load | 8.4% empty, 7.8% stalled | run 23, `make figures` |
+| flops behind clock gates | at least 90% | 94.5% | run 23, `make figures` |
+| clock tree (project's bound) | insertion 355.5 ps, skew 88.9 ps | 320.4 ps and 61.1 ps at SS, 226.9 ps and 41.3 ps at FF | run 23, `make figures` |
+| planned size | 100,000 cells at most | 92,077 cells after synthesis with buffers and ties (signoff's `synth_cells`); 101,138 placed at run 23's sign-off (run 19: 103,496) | run 23 |
 
 Timing, power and IR figures that involve the memories rest on their typical-only models and on 2 mW per macro,
-so they are estimates. Bench figures come from `make bench-check` and the sign-off of run 19; layout and timing
-figures from the sign-off of run 19, recorded in `runs/signoff.csv`; the project's own figures from the scripts
-named. The records in `runs/` give the tool lines behind each figure, and `runs/19-reports.rst` the power split and
-the IR drop map of run 19 (`runs/10-reports.rst` those of run 10).
+so they are estimates. Bench figures come from `make bench-check` and the sign-off of run 23; layout and timing
+figures from the sign-off of run 23, recorded in `runs/signoff.csv`; the project's own figures from the scripts
+named. The records in `runs/` give the tool lines behind each figure, and `runs/23-reports.rst` the power split and
+the IR drop map of run 23 (`runs/19-reports.rst` and `runs/10-reports.rst` those of runs 19 and 10).
 
 ## RTL freeze
 
@@ -87,8 +90,9 @@ The whole sign-off is
 which builds everything from a clean checkout to GDS (synthesis, scan, floorplan, placement, clock tree, routing,
 the routed ECO, filler cells, GDS), writes the hand-off views, runs the project's own scripts on the final layout,
 each with its bad-input case, and then `signoff run signoff/pcu.toml`, every check in both modes `func` and `shift`
-at SS, TT and FF. Run 19 took 2 h 27 min on 8 threads: 1 h 22 min to the routed layout, of which 55 min in detailed
-routing (36.6 GB at the peak), 14 min in the ECO (two rounds) and 12 min for the sign-off itself. When a round of
+at SS, TT and FF. Run 21 took 1 h 25 min on 8 threads to the routed layout, of which 58 min in detailed routing
+(36.2 GB at the peak), and 1 h 3 min from the ECO to the end; run 23 took 57 min from the ECO (two rounds) to the
+end, of which 17 min for the sign-off itself. When a round of
 the ECO stops, ends a reroute or its check with violations that it cannot hand to another attempt, or runs past
 `ECO_TIME_LIMIT` (120 min a round), the layout of the last round that finished goes on (the router's, if none did)
 and the step `eco-applied` fails; so does a last round that still changed nets.
@@ -103,7 +107,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog, OpenSTA, KLayout's
 | command | does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow, one stage at a time; a stage reruns when its inputs' content changes |
-| `make eco` | on the routed database, in up to three rounds: the `clk` tree's buffers and gates given their SLVT twins (same outline and pins), port-register gates moved towards the mean clock arrival, long clock leaves split, `repair_design`, setup repair 8 ps over zero and, where it misses, hold repair on extracted parasitics; then the changed nets and their neighbours rerouted in a scratch session with every other net held, copied back, and checked with the router's checker until no violation touches them; each later round reads the layout of the round before extracted again and repairs only what that extraction misses, and the rounds end at the first that changes nothing; every run starts again from a kept copy of the router's database |
+| `make eco` | on the routed database, in up to three rounds: any LVT buffer or gate that has joined the `clk` tree given its SLVT twin, the logic cells on paths under 16 ps of setup at SS given their SLVT twins and those on paths under 8 ps of hold at FF their RVT twins (same outline and pins, so nothing is rerouted), port-register gates moved towards the mean clock arrival, long clock leaves split, `repair_design`, setup repair 8 ps over zero and, where it misses, hold repair on extracted parasitics; then the changed nets and their neighbours rerouted in a scratch session with every other net held, copied back, and checked with the router's checker until no violation touches them; each later round reads the layout of the round before extracted again and repairs only what that extraction misses, and the rounds end at the first that changes nothing; every run starts again from a kept copy of the router's database |
 | `make handoff` | the hand-off views in `build/handoff/`, listed below |
 | `make handoff-test`, `make handoff-test-bad` | the views timed at a top level against flat timing, and the same check failing on a model with one arc moved by 20 ps |
 | `make bench-check`, `make early-check` | signoff's bench checks, and its early checks on the placed database |
@@ -159,29 +163,38 @@ only when the check fails on it.
 
 ## Open items
 
-* Setup at SS has 1.7 ps of margin and the port window at SS 2.3 ps (42.1 ps against 44.4 ps), both in run 19.
-  The SLVT swap moved every `clk` arrival earlier, and the port registers' mean with it, and which branches gained
-  less was not traced. The tree is built in LVT and swapped in the ECO, so hold repair before routing sees the LVT
-  tree. Building it in SLVT at the tree stage has not been tried.
-* The memories' clock pins average 314.3 ps at SS against 282.1 ps for the registers (run 19), 32 ps later than the
-  specification's "about the registers' depth", and one leaf unit (`clk_free_group_38`) drives twelve registers
-  against the tree builder's ten, already at the tree stage. Neither was traced.
-* While it repairs, the ECO estimates each net that it changes from placement: in run 19 its first round
-  estimated its two pin swaps at +9.5 ps and the extraction of its layout read +1.7 ps. The rounds make up for that
-  from extraction, but a round's repair still aims from the estimate, and a later round repairs only a miss. Its
-  scratch route holds every other net as special wiring, against which the router keeps its spacing but not its
-  corner-spacing rule, so each reroute is followed by the router's checker with every net regular, over boxes
-  around the rerouted wiring, and the held nets of its violations are rerouted too (3 violations, then none, in
-  run 19). Two paths of the reroute have run only in run 17, whose ECO stopped: the held net of a violation that
-  the router itself leaves is rerouted (commit 10af274), and both nets of a violation between two rerouted nets
-  are routed afresh (commit f62c8b3, which has run only in a study on run 13's layout outside `make signoff`).
+* Hold at FF has 6.5 ps of margin in run 23 (run 19: 8.2 ps). With the tree in SLVT from the tree stage, hold
+  repair there ends at 12.0 ps, and the routed and extracted layout read 1.5 ps in run 21. On the worst path
+  (`u_lane1.stage8_fields[176]`) the capture clock comes from another region, 48 ps after the launch clock. The
+  ECO's RVT swap took it to 6.5 ps, with every cell of that path in RVT, so the swap can give it no more. Flat
+  timing of a block within its top level can read hold inside the block some picoseconds worse than the block
+  alone. A larger hold margin at the tree stage has not been tried.
+* Data slew reaches 305.7 ps at FF against 320 ps, on a scan-enable pin of a leaf gate copy (run 23; run 19:
+  278.5 ps).
+* While it resizes, the ECO estimates each net that it changes from placement, and the extraction has read the
+  worst endpoint 4.8 to 12.7 ps later (runs 14, 15 and 19). Aiming the resizing at 16 ps (run 20) rerouted 81 to
+  129 nets, whose check did not come clean. Setup is now repaired first by SLVT twins, which reroute nothing, and
+  the resizing keeps to 8 ps and repairs only a miss in later rounds. Its scratch route holds every other net as
+  special wiring, against which the router keeps its spacing but not its corner-spacing rule, so each reroute is
+  followed by the router's checker with every net regular, over boxes around the rerouted wiring, and the held
+  nets of its violations are rerouted too. Two paths of the reroute have run only in run 17, whose ECO stopped: the
+  held net of a violation that the router itself leaves is rerouted (commit 10af274), and both nets of a violation
+  between two rerouted nets are routed afresh (commit f62c8b3, which has run only in a study on run 13's layout
+  outside `make signoff`).
+* OpenSTA's worst slack read -403.8 ps after cells were swapped on run 19's layout where every path and pin read
+  27.3 ps or more, until the SDC was read again, and reading a path end after a swap or a hold query aborted run
+  21's first ECO round. The ECO reads the SDC again after each swap and reads every path before it swaps; the cause
+  in the timer was not traced.
 * Moving late clock branches in the ECO (`ECO_INSERTION_LIMIT_PS`, left empty) rerouted 606 to 709 nets in run 17
   and did not converge in five attempts. It is no longer needed for the insertion bound.
 * The output registers' leaf gates take their enable from `rast_ready`, 400 ps into the cycle, along the east edge;
   their gating checks are the closest setup paths (run 11 missed them before routing), and moving the gate copies'
   clock later moves the output registers against the port window.
-* The fabric clock's builder no longer balances its gated and ungated registers: 85.7 ps of skew at SS against a
-  bound of 250 ps (run 19).
+* The fabric clock's builder no longer balances its gated and ungated registers: 85.5 ps of skew at SS against a
+  bound of 250 ps (run 23). One of its leaves drives twelve registers; it is the builder's own and was not traced.
+* The ECO's two threshold-voltage swaps read the RVT LEF by a procedure of their own that repeats the tree swap's
+  reading of the SLVT LEF, which stays in `flow/eco_vt.tcl` because the tree stage's stamp holds that file. The
+  study scripts in `runs/` repeat their Liberty loading, and the test cases their pass-or-fail helper.
 * Mutant 95, a lost reset on lane 0's stage-8 valid bit, survives. The reset synchronizer holds the internal reset
   for at least two edges (and the interface asks for 16 ns, at least 18 edges), and two edges flush that bit, so
   no input sequence that the specification allows can show it.
