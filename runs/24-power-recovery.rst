@@ -115,7 +115,10 @@ clock arrivals at the launching and capturing registers.
 
 A chain whose inputs are of several kinds is counted with the first of them in the order of the table: a chain
 on a net that feeds a memory's write data and a logic gate serves the memory, since the gate's paths end at
-registers further on.
+registers further on. ``runs/24-hold-kinds.py`` groups the study's rows so. The first version of this table was
+grouped by hand and gave 134 chains and 146 buffers to the logic gates and 3 and 5 to the clock gates (with
+89.0 ps), where the script puts 5 chains that reach no input on their own row; the table now gives the script's
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -146,15 +149,20 @@ registers further on.
      - 0.43
      - 6.5 ps
    * - logic gate inputs only
-     - 134
-     - 146
+     - 130
+     - 144
      - 0.04
      - 8.8 ps
    * - clock gate and scan enable pins
-     - 3
+     - 2
+     - 2
+     - 0.00
+     - no hold check
+   * - no input reached
+     - 5
      - 5
      - 0.00
-     - 89.0 ps
+     - no hold check
    * - all
      - 4,145
      - 6,156
@@ -429,6 +437,183 @@ Standard-cell power is 10.7% under run 23 and 0.47 mW under the target. As a tri
 figures within 17.8 ps of flat timing (the widest 4.3 ps, the ``geo`` and ``rast`` inputs' setup at SS) and
 failed on the moved arc, as it must. ``runs/24-stage-power.tcl`` on run 24's
 final layout with its own extraction and run 23's activity read 58.41 mW.
+
+Run 24 by cause, against run 23
+-------------------------------
+
+The same three studies on run 24's final layout, each with run 24's own sign-off extraction and activity:
+``runs/24-stage-power.tcl`` and ``runs/24-clock-power.tcl`` at TT, ``runs/24-hold-buffers.tcl`` at FF grouped by
+``runs/24-hold-kinds.py``. Run 23's columns are the tables above. In both runs the logic row counts sign-off's
+placed cells less every other kind of the table; the first version of the run 23 table gave 81,012 logic cells, on
+a basis that was not recorded.
+
+Power by kind at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - run 23 cells
+     - run 23 (mW)
+     - run 24 cells
+     - run 24 (mW)
+   * - registers (SDFHx1)
+     - 12,484
+     - 22.06
+     - 12,484
+     - 21.31
+   * - logic from synthesis
+     - 75,092
+     - 22.12
+     - 75,040
+     - 20.26
+   * - clock gates (leaf copies and coarse gate copies)
+     - 1,505
+     - 9.25
+     - 1,004
+     - 6.73
+   * - clock buffers
+     - 563
+     - 4.01
+     - 305
+     - 3.07
+   * - placement repair buffers (``place*``)
+     - 3,773
+     - 5.45
+     - 3,773
+     - 5.67
+   * - hold buffers (``hold*``)
+     - 6,156
+     - 1.66
+     - 2,912
+     - 0.49
+   * - port and wire buffers
+     - 1,565
+     - 0.97
+     - 1,553
+     - 0.96
+   * - standard cells
+     - 101,138
+     - 65.52
+     - 97,071
+     - 58.49
+
+Clock power by level at TT. The ``clk`` leaf level holds the leaf gate copies, the free groups' buffers and the
+memory units; its clock-pin share is the registers' Liberty pin capacitance at the leaf nets' activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run 23 cells
+     - run 23 internal + switching (mW)
+     - run 24 cells
+     - run 24 internal + switching (mW)
+   * - ``clk`` trunk and taps
+     - 31
+     - 0.59 + 0.55
+     - 29
+     - 0.57 + 0.45
+   * - ``clk`` regional cells
+     - 317
+     - 1.20 + 2.19
+     - 240
+     - 0.93 + 1.51
+   * - ``clk`` leaf cells
+     - 1,464
+     - 4.32 + 4.17 (2.73 clock pins, 1.44 wire)
+     - 980
+     - 2.14 + 4.08 (2.64 clock pins, 1.43 wire)
+   * - ``hclk``, whole tree
+     - 308
+     - 0.11 + 0.06
+     - 68
+     - 0.09 + 0.04
+   * - clock trees
+     - 2,120
+     - 13.19
+     - 1,317
+     - 9.79
+   * - registers' own internal power
+     - 12,484
+     - 18.27
+     - 12,484
+     - 17.59
+
+The clock trees take 3.40 mW less: the leaf level's cells 2.18 mW less internal power (879 leaf gates for 1,327, in
+LVT where the regional level is SLVT), the regional level 0.95 mW less (240 cells for 317), and ``hclk`` 0.04 mW
+with 68 cells for 308, since its gates drive their registers without the builder's tree below them. The leaf nets
+switch as before (4.08 against 4.17 mW): the clock pins and most of the wire stay. The registers' own internal
+power falls 0.68 mW with their RVT twins.
+
+Hold buffers by the path they serve, at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - run 23 chains, buffers
+     - run 23 (mW)
+     - run 24 chains, buffers
+     - run 24 (mW)
+     - run 24 least hold slack at FF
+   * - memory write data (``wd_in``, ``wdata_in``)
+     - 2,465, 3,382
+     - 1.01
+     - 1,141, 1,266
+     - 0.18
+     - 23.9 ps
+   * - memory address and enables
+     - 42, 49
+     - 0.02
+     - 29, 29
+     - 0.01
+     - 20.8 ps
+   * - scan link (SI)
+     - 545, 698
+     - 0.16
+     - 396, 408
+     - 0.08
+     - 21.6 ps
+   * - register D
+     - 956, 1,876
+     - 0.43
+     - 1,053, 1,068
+     - 0.17
+     - 24.8 ps
+   * - logic gate inputs only
+     - 130, 144
+     - 0.04
+     - 140, 140
+     - 0.05
+     - 26.2 ps
+   * - clock gate and scan enable pins
+     - 2, 2
+     - 0.00
+     - 1, 1
+     - 0.00
+     - no hold check
+   * - no input reached
+     - 5, 5
+     - 0.00
+     - 0, 0
+     - 0.00
+     - 
+   * - all
+     - 4,145, 6,156
+     - 1.66
+     - 2,760, 2,912
+     - 0.49
+     - 
+
+The memories' write data took 2,116 fewer buffers (0.83 mW). Two causes act together, and the study does not part
+them. The registers that drive the write data are now clocked at the leaf level in LVT while the memories' clock
+pins stay one SLVT cell below the regional level, so at SS the memories come 3.3 ps after the registers' mean
+(294.6 against 291.3 ps) where they came 12.8 ps after in run 23 (292.7 against 279.9 ps). And each HB4xp67 gives
+a chain more delay than a BUFx2: 1.11 buffers a chain in run 24 against 1.37. The register D and scan link chains
+keep their number but not their length (1.01 and 1.03 buffers a chain against 1.96 and 1.28). Every kind's least
+slack at FF is now 20.8 to 26.2 ps, against the 12 ps that the tree stage aims at, so each delay cell still gives
+more than a path lacks.
 
 What failed or was not done
 ---------------------------
