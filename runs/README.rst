@@ -300,5 +300,17 @@ hold repair. Overflow is from a global route, where one was run.
      - 2,568 HB4xp67 + 186
      - 97,071 (signoff's placed cells)
      - leaf level LVT, leaf gates of up to twenty registers, delay cells for hold, RVT twins for 85,681 cells in the ECO; standard cells 65.56 to 58.53 mW at full load (``runs/24-power-recovery.rst``)
+   * - 25
+     - 7375028 from a clean checkout, with the locked files beside it (``make signoff``), release 3.0
+     - GDS and full sign-off, ``SIGNOFF PASS`` (29 passed), 12 of 12 steps; ``signoff run --release`` passed; the ECO ran two rounds (2 and 0 nets rerouted)
+     - +21.3 ps (signoff, extracted)
+     - 0 (signoff)
+     - +10.4 ps (signoff, FF, func and shift)
+     - 0
+     - 0 (router and ECO's check); signoff's routing and drc passed
+     - 13,679 um\ :sup:`2` (signoff)
+     - 2,568 HB4xp67 + 186
+     - 97,071 (signoff's placed cells)
+     - release 3.0; the same layout as run 24 byte for byte but for the writers' dates, and the same sign-off figures but for the RTL simulation time (``runs/25-release-3.0.rst``)
 
 From run 06 on, timing is signoff's or OpenROAD's with propagated clocks, as each row says.

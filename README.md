@@ -9,23 +9,20 @@ and it is hardened flat on ASAP7 at 1.125 GHz and placed eight times in the GPU.
 
 ![Routed layout of run 24, standard cells coloured by unit](doc/layout.png)
 
-**Status: run 24 meets every target, and its standard cells take 58.53 mW at full load; not yet released.** Run 24
-is `make signoff` from a clean checkout of commit b21f63b with the locked files beside it. Its sign-off ended
-`SIGNOFF FAIL pcu: 28 passed; failed: record`: every check passed but the comparison with the figures recorded
-from run 23, which run 24 set out to move (full-load power 104.22 to 97.19 mW, cell area 14,109 to 13,679 um2,
-and the excepted endpoints). Of its 12 steps one more failed, the bad input of the SLVT-share figure, which no
-longer reached the bound once the ECO gave most cells their RVT twins; commit 0e96440 corrects the bad input, and
-`make figures-test` then passed in the same clone. `signoff run --record` on run 24's layout, with the
-standard-cell power goal of commit 302cf6b, ended `SIGNOFF PASS pcu: 28 passed` (goals 4 of 4, standard-cell
-power 58.525 mW) and renewed `runs/signoff.csv`. The pending list is empty. The latest release is still 2.0
-(run 19), whose hand-off views `doc/integration.rst` describes. The next release is to be cut from one
-`make signoff` from a clean checkout of the commit that holds run 24's recorded figures.
+**Status: release 3.0 (run 25) signs off at every target; its standard cells take 58.53 mW at full load.** Run 25
+is `make signoff` from a clean checkout of commit 7375028 with the locked files beside it: `SIGNOFF PASS pcu: 29
+passed` and `checks: 12 passed, 0 failed` in 2 h 15 min. `signoff run signoff/pcu.toml --release` on its layout
+ended `SIGNOFF PASS pcu: 29 passed`, and its figures equal those recorded in `runs/signoff.csv`. Its layout equals
+run 24's byte for byte but for the writers' dates (`runs/25-release-3.0.rst`), so run 24's record and excerpts
+describe it. `doc/integration.rst` gives release 3.0's hand-off views. The pending list is empty.
 
 Since run 23 the standard cells take 10.7% less power at full load (65.56 to 58.53 mW at TT, by sign-off's clock,
 sequential and combinational power), with setup at SS at +21.3 ps (run 23: +16.9 ps) and hold at FF at +10.4 ps
 (run 23: +6.5 ps). The `clk` tree's leaf level keeps LVT, its leaf gates drive up to twenty registers (879 gates
 for 1,327), the tree stage repairs hold with delay cells (2,568 HB4xp67 for 5,762 BUFx2), and the routed ECO gives
-85,681 cells with ample setup slack their RVT twins, which reroutes nothing (`runs/24-power-recovery.rst`).
+85,681 cells with ample setup slack their RVT twins, which reroutes nothing (`runs/24-power-recovery.rst`). The
+clock trees take 9.79 mW for 13.19 and the hold buffers, 2,912 for 6,156, 0.49 mW for 1.66; the memories' write
+data, the largest kind, took 1,266 buffers for 3,382.
 
 ## Releases
 
@@ -37,38 +34,39 @@ that `doc/integration.rst` describes. The landed history carries no tags, so thi
 |---|---|---|---|---|
 | 1.0 | 7c53088 | run 10, from a clean checkout | `SIGNOFF OPEN`, 25 passed; hold at FF -2.5 ps on one endpoint and the clock checks listed as pending, so `--release` was not run | first hand-off views; the flow's own `clk` tree (insertion at SS 577.7 to 449.5 ps); the flow's mode covers shift's hold |
 | 2.0 | afae728 | run 19, from a clean checkout of 33f9b20 taken to afae728 in placement | `SIGNOFF PASS`, 28 passed; `--release` passed | the `clk` tree's cells in SLVT; the routed ECO in rounds, each on the last round's extraction; hold met at every corner (+8.2 ps at FF); 103,496 cells, 104.8 mW |
+| 3.0 | 7375028 | run 25, from a clean checkout, with the locked files beside it | `SIGNOFF PASS`, 29 passed (lock included); `--release` passed | standard cells 65.56 to 58.53 mW at full load (goal 59.0), 97.2 mW with the macros: the `clk` tree's leaf level in LVT with leaf gates of up to twenty registers, hold repair with delay cells at the tree stage, RVT twins for 85,681 cells in the routed ECO; setup +21.3 ps at SS, hold +10.4 ps at FF; 97,071 cells, 2,912 hold buffers; `hclk` skew 43.2 ps |
 
 ## Targets and measured results
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| compute clock at SS, 0.63 V, 100 C | 888.8 ps, setup uncertainty 27 ps | met: setup slack +21.3 ps, routed and extracted | run 24, signoff |
-| hold at SS, TT and FF | 8 ps uncertainty | met: +32.5 ps at SS, +17.6 ps at TT, +10.4 ps at FF | run 24, signoff |
-| fabric clock | 2.5 ns, asynchronous | met at every corner | run 24, signoff |
-| scan shift | 200 MHz on both clocks | setup and hold met; every chain shifts in simulation | run 24, signoff and `make scan-sim` |
-| port registers near the mean clock arrival | 5% of the period (44 ps) | met: 27.4 ps at SS, 23.8 ps at TT, 22.6 ps at FF | run 24, signoff |
-| clock-pin slew | 60 ps at TT | met: 51.9 ps | run 24, signoff |
-| data slew | 320 ps at SS | met: 295.8 ps at SS, 277.0 ps at FF | run 24, signoff |
+| compute clock at SS, 0.63 V, 100 C | 888.8 ps, setup uncertainty 27 ps | met: setup slack +21.3 ps, routed and extracted | run 25, signoff |
+| hold at SS, TT and FF | 8 ps uncertainty | met: +32.5 ps at SS, +17.6 ps at TT, +10.4 ps at FF | run 25, signoff |
+| fabric clock | 2.5 ns, asynchronous | met at every corner | run 25, signoff |
+| scan shift | 200 MHz on both clocks | setup and hold met; every chain shifts in simulation | run 25, signoff and `make scan-sim` |
+| port registers near the mean clock arrival | 5% of the period (44 ps) | met: 27.4 ps at SS, 23.8 ps at TT, 22.6 ps at FF | run 25, signoff |
+| clock-pin slew | 60 ps at TT | met: 51.9 ps | run 25, signoff |
+| data slew | 320 ps at SS | met: 295.8 ps at SS, 277.0 ps at FF | run 25, signoff |
 | sustained throughput | at least 1.0 primitive per lane per cycle | 1.0 (`bench_cull_rate`) | bench `test=workload` |
-| latency, descriptor to record | at most 13 cycles | 13 (`bench_latency_cycles`, judged by the goals check) | bench `test=latency`, run 24 |
+| latency, descriptor to record | at most 13 cycles | 13 (`bench_latency_cycles`, judged by the goals check) | bench `test=latency`, run 25 |
 | backlog drain | two records per cycle | 2.0 (`bench_drain_rate`) | bench `test=backpressure` |
-| outline | 1.25:1, long edges west and east, at most 43,600 um2 | 186.966 x 233.168 um (43,594 um2), the frozen outline; 48.8% routed | run 24, signoff and `make figures` |
-| routing layers | M1 to M7 signals, M8 and M9 supply | as set; signoff's routing and drc checks passed | run 24, signoff |
-| static IR drop | at most 2% per rail, 2 mW per macro | 0.89% (6.2 mV) | run 24, signoff |
-| standard-cell power at full load | at most 59.0 mW at TT (clock, sequential and combinational power) | met: 58.53 mW (9.80 + 21.31 + 27.41); run 23: 65.56 mW | run 24, signoff (goal from the `--record` run) |
-| power at full load | estimate | 97.2 mW at TT, with 38.66 mW in the macros | run 24, signoff |
-| SLVT share | at most 35% of cells | 0.30% (the `clk` tree above its leaf level, and 15 logic cells); RVT 88.3% | run 24, `make figures` |
-| idle standard-cell power | at most 15% of full load | 7.3% empty, 6.7% stalled | run 24, `make figures` |
-| flops behind clock gates | at least 90% | 94.5% | run 24, `make figures` |
-| clock tree (project's bound) | insertion 355.5 ps, skew 88.9 ps | 319.4 ps and 59.8 ps at SS, 228.4 ps and 43.1 ps at FF; `hclk` skew 43.2 ps at SS (run 23: 85.5 ps, bound 250 ps) | run 24, `make figures` |
-| planned size | 100,000 cells at most | 92,077 cells after synthesis with buffers and ties (signoff's `synth_cells`); 97,071 placed at run 24's sign-off (run 23: 101,138), of which 2,912 hold buffers (run 23: 6,156) | run 24 |
+| outline | 1.25:1, long edges west and east, at most 43,600 um2 | 186.966 x 233.168 um (43,594 um2), the frozen outline; 48.8% routed | run 25, signoff and `make figures` |
+| routing layers | M1 to M7 signals, M8 and M9 supply | as set; signoff's routing and drc checks passed | run 25, signoff |
+| static IR drop | at most 2% per rail, 2 mW per macro | 0.89% (6.2 mV) | run 25, signoff |
+| standard-cell power at full load | at most 59.0 mW at TT (clock, sequential and combinational power) | met: 58.53 mW (9.80 + 21.31 + 27.41); run 23: 65.56 mW | run 25, signoff |
+| power at full load | estimate | 97.2 mW at TT, with 38.66 mW in the macros | run 25, signoff |
+| SLVT share | at most 35% of cells | 0.30% (the `clk` tree above its leaf level, and 15 logic cells); RVT 88.3% | run 25, `make figures` |
+| idle standard-cell power | at most 15% of full load | 7.3% empty, 6.7% stalled | run 25, `make figures` |
+| flops behind clock gates | at least 90% | 94.5% | run 25, `make figures` |
+| clock tree (project's bound) | insertion 355.5 ps, skew 88.9 ps | 319.4 ps and 59.8 ps at SS, 228.4 ps and 43.1 ps at FF; `hclk` skew 43.2 ps at SS (run 23: 85.5 ps, bound 250 ps) | run 25, `make figures` |
+| planned size | 100,000 cells at most | 92,077 cells after synthesis with buffers and ties (signoff's `synth_cells`); 97,071 placed at run 25's sign-off (run 23: 101,138), of which 2,912 hold buffers (run 23: 6,156) | run 25 |
 
 Timing, power and IR figures that involve the memories rest on their typical-only models and on 2 mW per macro,
-so they are estimates. Bench figures come from `make bench-check` and the sign-off of run 24; layout and timing
-figures from the sign-off of run 24, recorded in `runs/signoff.csv`; the project's own figures from the scripts
-named. The records in `runs/` give the tool lines behind each figure, and `runs/24-reports.rst` the power split and
-the IR drop map of run 24 (`runs/23-reports.rst`, `runs/19-reports.rst` and `runs/10-reports.rst` those of runs
-23, 19 and 10).
+so they are estimates. Bench figures come from `make bench-check` and the sign-off of run 25; layout and timing
+figures from the sign-off of run 25, which equal those recorded from run 24 in `runs/signoff.csv`; the project's own
+figures from the scripts named. The records in `runs/` give the tool lines behind each figure, and
+`runs/24-reports.rst` the power split and the IR drop map of run 24, whose layout run 25 repeats
+(`runs/23-reports.rst`, `runs/19-reports.rst` and `runs/10-reports.rst` those of runs 23, 19 and 10).
 
 ## RTL freeze
 
@@ -177,21 +175,16 @@ only when the check fails on it.
 
 ## Open items
 
-* No release has been cut from run 24. Its figures are recorded, and the release needs one `make signoff` from a
-  clean checkout of the commit that holds them, then `signoff run --release`, `make handoff`, `make handoff-test`
-  and `doc/integration.rst` brought to that run. As a trial, `make handoff handoff-test handoff-test-bad` on run
-  24's layout (`HANDOFF_RESULTS`) put all 12 interface figures within 17.8 ps of flat timing (the widest 4.3 ps)
-  and failed on the moved arc, as it must. The clock arrivals move with the tree (mean `clk` arrival at SS
-  268.96 ps in run 24).
-* Hold at FF has 10.4 ps of margin in run 24 (run 23: 6.5 ps), since the ECO's RVT twins are slower at FF too.
-  Flat timing of a block within its top level can read hold inside the block some picoseconds worse than the
-  block alone. The tree stage still repairs hold to 12 ps, and the routed layout reads 20 to 50 ps on average at
-  the buffered inputs of run 23.
+* Hold at FF has 10.4 ps of margin in release 3.0 (run 23: 6.5 ps), since the ECO's RVT twins are slower at FF
+  too. Flat timing of a block within its top level can read hold inside the block some picoseconds worse than the
+  block alone. The tree stage still repairs hold to 12 ps, and at FF every buffered input of run 24 has 20.8 ps or
+  more (run 23: 6.5 ps or more), so each delay cell gives more than its path lacks.
 * The tree stage's hold repair uses the kit's delay cells, which the platform bars with every `*xp*` cell: run 24
   routed 2,719 HB4xp67 without a violation, and sign-off's drc passed. Every other `*xp*` cell stays barred.
-* Most hold buffers serve the memories' write data (3,382 of run 23's 6,156, 1.01 of 1.66 mW): the memories want
-  13 ps of hold and their clock pins come after the registers that feed them (294.6 against 291.3 ps on average at
-  SS in run 24). Clocking the memories earlier would cost the write paths their setup, and was not tried.
+* The memories' write data still take the most hold buffers (1,266 of run 24's 2,912, 0.18 of 0.49 mW; run 23:
+  3,382 of 6,156): the memories want 13 ps of hold and their clock pins come after the registers that feed them
+  (294.6 against 291.3 ps on average at SS in run 24, 292.7 against 279.9 ps in run 23). Clocking the memories
+  earlier would cost the write paths their setup, and was not tried.
 * 1,665 flops are clocked at least three cycles in four at full load while their output changes in fewer than one
   in forty (2.31 mW in run 23), 448 of them the scissor shadows, which hold through an enable multiplexer since
   commit 042e4f6. The RTL is frozen and was not changed for them.
