@@ -3,7 +3,10 @@ Runs
 
 One row per run of the flow that decided something. Timing is at the slow corner in the functional mode, from
 OpenSTA on the placed database with placement parasitics and ideal clocks. Hold is at the fast corner before any
-hold repair. Overflow is from a global route, where one was run.
+hold repair. Overflow is from a global route, where one was run. Power is sign-off's ``power_mw`` at full load at
+TT, with the macros' estimate, as ``runs/signoff.csv`` recorded it at the run's record commit or the run's sign-off
+printed it; the standard cells' share (clock, sequential and combinational power) is given where the run's sign-off
+report was still at hand. Each power figure rests on the testbench and workload of the run's own commit.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +22,7 @@ hold repair. Overflow is from a global route, where one was run.
      - standard-cell area
      - hold buffers, tree + global route
      - cells at the end, without fill and tap
+     - power at full load, TT (signoff)
      - record
    * - 01
      - 2351342
@@ -31,6 +35,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 11,611 um\ :sup:`2`
      - no tree
      - not recorded
+     - not measured
      - first placement of the full RTL
    * - 02
      - 2351342 with scan and repair
@@ -43,6 +48,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 12,000 um\ :sup:`2` at the floorplan
      - no tree
      - not recorded
+     - not measured
      - scan flops and timing repair at placement
    * - 03
      - a97417a
@@ -55,6 +61,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 12,443 um\ :sup:`2` at the floorplan, 13,113 placed
      - no tree
      - not recorded
+     - not measured
      - stage-9 adders as kept blocks
    * - 04
      - fc2d557
@@ -67,6 +74,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 12,542 um\ :sup:`2` at the floorplan, 13,025 placed
      - no tree
      - not recorded
+     - not measured
      - stage-8 constants through a kept adder
    * - 06
      - RTL of 600e94b, flow of 25ce29f
@@ -79,6 +87,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 12,942 um\ :sup:`2` placed, +9.0% in hold buffers at the clock tree
      - 1,743 + not run
      - not recorded
+     - not measured
      - first clock tree and global route
    * - 07
      - RTL of 25ce29f, flow of 9b7a79d
@@ -91,6 +100,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 14,818 um\ :sup:`2` (signoff), 12,497 at the floorplan
      - 1,294 + 563
      - 113,648 (signoff)
+     - 109.1 mW (standard cells 70.4)
      - first full pass to GDS and sign-off
    * - 08
      - d55b5bf from a clean checkout (``make signoff``)
@@ -103,6 +113,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 15,124 um\ :sup:`2` (signoff), 13,105 placed
      - 1,052 + 1,766
      - 117,361
+     - 111.1 mW
      - new power grid (IR 13.9% to 2.61%), port registers, RTL check proved
    * - 09
      - 11a0a9a from a clean checkout (``make signoff``)
@@ -115,6 +126,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 15,099 um\ :sup:`2` (signoff)
      - 19,763 + 657
      - 116,727
+     - 111.6 mW
      - frozen outline, M8 and M9 every 10.8 um (IR 2.61% to 1.05%), memory leaves split, margins before routing
 
    * - 10
@@ -128,6 +140,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 14,439 um\ :sup:`2` (signoff)
      - 12,125 + 740
      - 107,349
+     - 102.0 mW
      - the flow's own tree on clk (insertion at SS 577.7 to 449.5 ps), flow mode covers shift's hold, hand-off views
 
    * - 11
@@ -140,6 +153,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 30 rect-only on the double-width trunk nets after 31 passes
      - not measured
      - 9,628 + 500
+     - not measured
      - not measured
      - shallower tree with bisected groups and stand-in buffers, double-width trunk
 
@@ -154,6 +168,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 14,190 um\ :sup:`2` (signoff)
      - 7,392 + 388
      - 102,754 (signoff's placed cells)
+     - 102.9 mW
      - balanced tree at normal width with stand-in buffers, scan chains by leaf; hold and port skew met
    * - 13
      - 3b36bf2 from a clean checkout, resumed at the ECO with c994b31 (``make signoff``)
@@ -166,6 +181,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 14,282 um\ :sup:`2` (signoff)
      - 8,065 + 276
      - 103,496 (signoff's placed cells)
+     - 103.2 mW
      - wide leaves cut, heavy taps split, 35% slew margin at global route; both slew classes and the tree's skew met
    * - 14
      - run 13's clone resumed at the ECO with d895ce3 (``make signoff``)
@@ -178,6 +194,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 14,282 um\ :sup:`2` (signoff)
      - 8,065 + 276
      - run 13's, no cell added
+     - 103.2 mW
      - held-net reroute in a scratch session; port window met (32.7 ps)
    * - 15
      - run 13's clone resumed at the ECO with 1a5c075 (``make signoff``)
@@ -190,6 +207,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 14,282 um\ :sup:`2` (signoff)
      - 8,065 + 276
      - run 13's, 2 cells resized
+     - 103.2 mW
      - ECO checked at its rerouted nets, setup repair 8 ps over zero; only setup and the insertion bound open
    * - 16
      - run 13's clone resumed at the ECO with fa949fa (``make signoff``)
@@ -202,6 +220,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 14,282 um\ :sup:`2` (signoff)
      - 8,065 + 276
      - 103,496 (signoff's placed cells)
+     - 103.2 mW
      - ECO rounds, each reading the last round's layout extracted; only the project's insertion bound open
    * - 17
      - run 13's clone resumed at the ECO with a75ae62 (``make signoff``, stopped by hand after the ECO)
@@ -214,6 +233,7 @@ hold repair. Overflow is from a global route, where one was run.
      - not measured
      - 8,065 + 276 (60 more in the ECO, not applied)
      - run 13's
+     - not measured
      - late branches moved for the insertion bound (fourth attempt); 606 to 709 nets rerouted in four attempts
    * - 18
      - run 16's clone (its build restored) resumed at the ECO with afae728 (``make signoff``; sign-off run again alone)
@@ -226,6 +246,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 14,282 um\ :sup:`2` (signoff)
      - 8,065 + 276
      - 103,496 (signoff's placed cells)
+     - 104.8 mW
      - the ``clk`` tree's 1,822 cells swapped to SLVT in the ECO; insertion 326.2 ps at SS, within the project's bound
    * - 19
      - 33f9b20 from a clean checkout, taken to afae728 in placement (``make signoff``)
@@ -238,6 +259,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 14,282 um\ :sup:`2` (signoff)
      - 8,065 + 276
      - 103,496 (signoff's placed cells)
+     - 104.8 mW (standard cells 66.1)
      - run 18's flow from a clean checkout, the same figures; the verdict run
    * - 20
      - runs 13 and 18's clone (run 19's routed database) resumed at the ECO with 5222ad7 (``make signoff``)
@@ -249,6 +271,7 @@ hold repair. Overflow is from a global route, where one was run.
      - not reached
      - not measured
      - 8,065 + 276 (run 19's)
+     - not measured
      - not measured
      - the ECO's resizing aimed at 16 ps sized up three cells and rerouted 81 to 129 nets (``runs/20-eco-margin.rst``)
    * - 21
@@ -262,6 +285,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 14,109 um\ :sup:`2` (signoff)
      - 5,762 + 236
      - 101,138 (signoff's placed cells)
+     - 104.2 mW (standard cells 65.6)
      - ``clk`` tree in SLVT from the tree stage, memories one cell below their regional cells, setup repaired by SLVT twins in the ECO (``runs/21-slvt-tree-stage.rst``)
    * - 22
      - runs 13 and 18's clone (run 19's routed database) resumed at the ECO with f19583f less bd24733 (``make signoff``, study)
@@ -274,6 +298,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 14,282 um\ :sup:`2` (signoff)
      - 8,065 + 276 (run 19's)
      - 103,496 (signoff's placed cells)
+     - 104.8 mW
      - the ECO's setup swap alone on run 19's layout, 16 SLVT logic cells; not a verdict (``runs/21-slvt-tree-stage.rst``)
    * - 23
      - run 21's clone resumed at the ECO with a6dd0ac (``make signoff``)
@@ -286,6 +311,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 14,109 um\ :sup:`2` (signoff)
      - 5,762 + 236 (run 21's)
      - 101,138 (signoff's placed cells)
+     - 104.2 mW (standard cells 65.6)
      - run 21 with the ECO's hold swap, 67 RVT logic cells; the verdict run (``runs/21-slvt-tree-stage.rst``)
 
    * - 24
@@ -299,6 +325,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 13,679 um\ :sup:`2` (signoff)
      - 2,568 HB4xp67 + 186
      - 97,071 (signoff's placed cells)
+     - 97.2 mW (standard cells 58.5)
      - leaf level LVT, leaf gates of up to twenty registers, delay cells for hold, RVT twins for 85,681 cells in the ECO; standard cells 65.56 to 58.53 mW at full load (``runs/24-power-recovery.rst``)
    * - 25
      - 7375028 from a clean checkout, with the locked files beside it (``make signoff``), release 3.0
@@ -311,6 +338,7 @@ hold repair. Overflow is from a global route, where one was run.
      - 13,679 um\ :sup:`2` (signoff)
      - 2,568 HB4xp67 + 186
      - 97,071 (signoff's placed cells)
+     - 97.2 mW (standard cells 58.5)
      - release 3.0; the same layout as run 24 byte for byte but for the writers' dates, and the same sign-off figures but for the RTL simulation time (``runs/25-release-3.0.rst``)
 
 From run 06 on, timing is signoff's or OpenROAD's with propagated clocks, as each row says.
