@@ -92,6 +92,69 @@ figures.
 
 The release 2.0 column is from ``doc/integration.rst`` and the README's release table as they stood for run 19.
 
+Slack at the memories' pins
+---------------------------
+
+The README lists the memories' write-data hold as a cause not fixed, since clocking the memories earlier would cost
+their inputs setup. ``runs/25-memory-slack.tcl`` reads the least setup slack at SS and hold slack at FF of every
+memory pin on run 25's final layout with sign-off's extraction, one corner a session, in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memories
+     - pins
+     - least setup slack at SS (ps)
+     - least hold slack at FF (ps)
+   * - record banks (4)
+     - ``wd_in`` write data
+     - 237.7
+     - 19.5
+   * - record banks (4)
+     - ``addr_in``
+     - 119.8
+     - 24.3
+   * - record banks (4)
+     - ``ce_in``
+     - 44.7
+     - 29.1
+   * - record banks (4)
+     - ``we_in``
+     - 299.1
+     - 77.8
+   * - record banks (4)
+     - ``rd_out`` read data
+     - 248.2
+     - 186.6
+   * - register files (3)
+     - ``wdata_in`` write data
+     - 118.2
+     - 24.5
+   * - register files (3)
+     - ``waddr_in``, ``raddr_in``
+     - 404.1
+     - 15.4
+   * - register files (3)
+     - ``wen_in``, ``ren_in``
+     - 120.6
+     - 54.9
+   * - register files (3)
+     - ``rdata_out`` read data
+     - 30.8 (the primitive queue's)
+     - 158.9
+   * - register files (3)
+     - ``wmask_in``
+     - no path (tied)
+     - no path (tied)
+
+A memory clocked d ps earlier loses d ps of setup at its inputs and of hold at its outputs and gains them at the
+others. The least input setup is the record banks' chip enable at 44.7 ps, and every write-data bus has 118.2 ps
+or more, while the outputs' hold is 158.9 ps or more and the primitive queue's read data would gain. So a memory
+clock about 13 ps earlier, the memories' hold requirement, fits the slack of run 25, though it leaves the chip
+enable near the ECO's 30 ps floor; it was not built or judged in a run. The 1,266 write-data hold buffers that it
+could save take 0.18 mW. The first two runs of the study stopped on errors of its own (a dictionary read as a
+list, and the slack scaled as if in ns) and printed no figures.
+
 Not done
 --------
 

@@ -184,7 +184,8 @@ only when the check fails on it.
 * The memories' write data still take the most hold buffers (1,266 of run 24's 2,912, 0.18 of 0.49 mW; run 23:
   3,382 of 6,156): the memories want 13 ps of hold and their clock pins come after the registers that feed them
   (294.6 against 291.3 ps on average at SS in run 24, 292.7 against 279.9 ps in run 23). Clocking the memories
-  earlier would cost the write paths their setup, and was not tried.
+  earlier costs their inputs setup: in run 25 the write data have 118.2 ps or more at SS and the record banks'
+  chip enables 44.7 ps (`runs/25-memory-slack.tcl`), so about 13 ps earlier would fit, but it was not tried.
 * 1,665 flops are clocked at least three cycles in four at full load while their output changes in fewer than one
   in forty (2.31 mW in run 23), 448 of them the scissor shadows, which hold through an enable multiplexer since
   commit 042e4f6. The RTL is frozen and was not changed for them.
