@@ -104,10 +104,11 @@ The whole sign-off is
 which builds everything from a clean checkout to GDS (synthesis, scan, floorplan, placement, clock tree, routing,
 the routed ECO, filler cells, GDS), writes the hand-off views, runs the project's own scripts on the final layout,
 each with its bad-input case, and then `signoff run signoff/pcu.toml`, every check in both modes `func` and `shift`
-at SS, TT and FF. Run 24 took 2 h 24 min on 8 threads from a clean checkout, of which 46 min in detailed routing
-(34.3 GB at the peak) and 12 min for the sign-off itself. When a round of the ECO stops, ends a reroute or its check with violations that it cannot hand to another attempt, or runs past
-`ECO_TIME_LIMIT` (120 min a round), the layout of the last round that finished goes on (the router's, if none did)
-and the step `eco-applied` fails; so does a last round that still changed nets.
+at SS, TT and FF. Run 25, the release run of 3.0, took 2 h 15 min on 8 threads from a clean checkout, of which
+45 min in detailed routing (35.2 GB at the peak) and 11 min for the sign-off itself. When a round of the ECO stops,
+ends a reroute or its check with violations that it cannot hand to another attempt, or runs past `ECO_TIME_LIMIT`
+(120 min a round), the layout of the last round that finished goes on (the router's, if none did) and the step
+`eco-applied` fails; so does a last round that still changed nets.
 It is not part of CI. A stage's content stamps hold its input files' paths, so a checkout in another folder
 builds every stage afresh.
 
