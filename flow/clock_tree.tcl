@@ -4,6 +4,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
 
+# The spare modules' clock gates stay as placed, each on the free clock as a leaf unit of its own
+# kind, which drives its two flops without a tree (flow/spare_cells.tcl).
+source [file join [file dirname [info script]] spare_cells.tcl]
+spare::check "placement, before the clock tree"
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -149,7 +154,7 @@ set strong_gate [$db findMaster ICGx5_ASAP7_75t_L]
 set leaf_gates {}
 set clone_count 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L" || [spare::is_spare $inst]} continue
   $inst swapMaster $larger_gate
   set output [[$inst findITerm GCLK] getNet]
   set loads {}
@@ -256,6 +261,8 @@ dict for {section net} $section_nets {
       lappend registers $iterm
     } elseif {[$inst getName] in $coarse_gates} {
       continue
+    } elseif {[spare::is_spare $inst]} {
+      add_unit $section $iterm spare
     } elseif {[string match ICG* [$master getName]]} {
       add_unit $section $iterm [expr {$inst in $memory_gates ? "bank" : "gate"}]
     } elseif {[$master isBlock]} {

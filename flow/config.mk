@@ -55,8 +55,12 @@ export REMOVE_ABC_BUFFERS = 1
 # placement
 export PLACE_DENSITY     = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PCU_ROOT)/flow/supply_check.tcl
+# The spare modules are placed ahead of the chains (flow/spare_cells.tcl), and every stage after
+# that which could touch them checks them against the manifest that it wrote.
 export PRE_RESIZE_TCL    = $(PCU_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL   = $(PCU_ROOT)/flow/spare_check.tcl
 export POST_DETAIL_PLACE_TCL = $(PCU_ROOT)/flow/placed_supply_check.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PCU_ROOT)/flow/spare_check.tcl
 export SKIP_REPORT_METRICS = 1
 # Run 08's routed layout had 76 pins over the 320 ps slew limit at SS, up to 383 ps, where
 # repair before routing had left none, so repair_design, from placement on, aims 20% under the limit.
@@ -84,6 +88,10 @@ export SETUP_SLACK_MARGIN = 25
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(PCU_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PCU_ROOT)/flow/spare_check.tcl
+export POST_DETAIL_ROUTE_TCL = $(PCU_ROOT)/flow/spare_check.tcl
+export POST_FILLCELL_TCL     = $(PCU_ROOT)/flow/spare_check.tcl
+export POST_FINAL_REPORT_TCL = $(PCU_ROOT)/flow/spare_check.tcl
 
 # eco
 # The ECO also loads the typical corner, at which clock-pin slew is judged.

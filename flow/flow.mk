@@ -38,13 +38,14 @@ SYNTH_INPUTS := $(PCU_SOURCES) $(addprefix $(PCU_ROOT)/flow/,sources.mk synth.tc
 CONSTRAINT_INPUTS := $(PCU_ROOT)/constraints/pcu.sdc $(PCU_ROOT)/flow/constraints_check.tcl
 FLOORPLAN_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl plan.tcl pins.tcl scan_replace.tcl macros.tcl pdn.tcl pdn_finish.tcl supply_check.tcl) \
   $(PCU_ROOT)/scripts/check_floorplan.tcl
-PLACE_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl supply_check.tcl scan_stitch.tcl placed_supply_check.tcl report_placed.tcl) \
+PLACE_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl supply_check.tcl scan_stitch.tcl placed_supply_check.tcl report_placed.tcl \
+  spare_cells.tcl spare_check.tcl) \
   $(PCU_ROOT)/scripts/check_floorplan.tcl
 CTS_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl clock_tree.tcl post_cts.tcl clock_nets.tcl port_registers.tcl \
-  scan_reorder.tcl eco_vt.tcl)
-ROUTE_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl global_route.tcl)
+  scan_reorder.tcl eco_vt.tcl spare_cells.tcl)
+ROUTE_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl global_route.tcl spare_cells.tcl spare_check.tcl)
 ECO_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl eco_extract.tcl eco.tcl eco_route.tcl eco_check.tcl eco_wires.tcl \
-  eco_ports.tcl eco_vt.tcl eco_setup_vt.tcl \
+  eco_ports.tcl eco_vt.tcl eco_setup_vt.tcl spare_cells.tcl \
   clock_nets.tcl port_registers.tcl) \
   $(PCU_ROOT)/constraints/pcu.sdc
 

@@ -42,3 +42,7 @@ repair_timing_helper
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
+
+# the spare modules, after the tree, the chains' new order and the repair (flow/spare_cells.tcl)
+source [file join [file dirname [info script]] spare_cells.tcl]
+spare::check "the clock tree and its repair"

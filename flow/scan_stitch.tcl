@@ -8,6 +8,10 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# The spare modules are placed first, so that the chains take in their flops.
+source [file join [file dirname [info script]] spare_cells.tcl]
+spare::create
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
