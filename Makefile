@@ -9,6 +9,7 @@ include flow/handoff.mk
 include flow/netlist_sims.mk
 include flow/figures.mk
 include flow/pictures.mk
+include flow/spares.mk
 
 .PHONY: help test model-test cases bench-check early-check signoff signoff-run
 
@@ -19,6 +20,9 @@ help:
 	@echo "make early-check  signoff's early checks on the placed database"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make eco-copy-test  the ECO's wiring copy, route verdict and clock tree SLVT swap on good and bad inputs"
+	@echo "make spare-report [SPARE_DB=...]  the spare modules' count, kinds, area and reach on a layout"
+	@echo "make metal-eco METAL_ECO_CHANGE=FILE [METAL_ECO_RESULTS=... METAL_ECO_VARIANT=...]  a metal-only ECO in the spare cells"
+	@echo "make metal-eco-test  the metal-only ECO on a small design, with its bad changes"
 
 test:
 	bash scripts/run_checks.sh

@@ -138,7 +138,8 @@ proc clock_tree_to_slvt {port} {
   set db [ord::get_db]
   set counts [dict create]
   foreach inst [clock_tree_cells $port] {
-    if {[is_leaf_level $inst]} continue
+    # a spare module's clock gate keeps its master (flow/spare_cells.tcl)
+    if {[is_leaf_level $inst] || [string match spare_* [$inst getName]]} continue
     set master [$inst getMaster]
     set name [$master getName]
     if {![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL twin_name]} {

@@ -18,6 +18,8 @@ step four-state make --no-print-directory four-state-sim
 step four-state-fails-on-bad-input make --no-print-directory four-state-test
 step figures make --no-print-directory figures
 step figures-fail-on-bad-input make --no-print-directory figures-test
+step spares make --no-print-directory spare-report
+step spares-fail-on-bad-input make --no-print-directory spare-report-test
 
 # sign-off
 step signoff make --no-print-directory signoff-run
