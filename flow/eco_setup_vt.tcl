@@ -66,6 +66,7 @@ proc paths_to_twins {check corner margin floor passes} {
         set master [$inst getMaster]
         if {[is_sequential $master]} break
         if {![$iterm isOutputSignal] || [dict exists $cells [$inst getName]]} continue
+        if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
         if {![regsub {_ASAP7_75t_L$} [$master getName] $suffix twin_name]} continue
         set slack [get_property $pin $other_slack]
         if {![string is double -strict $slack] || $slack < $floor} continue
@@ -108,6 +109,84 @@ proc cell_setup_slack {inst} {
   return $worst
 }
 
+# The cells of the block's interface paths: from each geo_ input through its logic to the first
+# registers, and from the last registers through their logic to each rast_ output, registers
+# included. Their budgets are the cluster's estimate, and the eight copies of the block sit at
+# different distances from the rasterizer, so these cells keep LVT and the paths keep the margin
+# that they had before any swap (run 19: 103.4 ps on the worst rast_record output at SS, against
+# 30.0 ps after the swap of run 24). Returns a dictionary of instance names.
+proc interface_cells {} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  set seen [dict create]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[string match geo_* [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lreplace $nets end end]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+      dict set cells [string map {\\ {}} [$inst getName]] 1
+      if {[is_sequential $master]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[string match rast_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lreplace $nets end end]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+      dict set cells [string map {\\ {}} [$inst getName]] 1
+      if {[is_sequential $master]} continue
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# The worst setup slack at the corner from the geo_ inputs and to the rast_ outputs, in ps.
+proc interface_slack {corner} {
+  set result {}
+  foreach {direction pattern} {-from geo_* -to rast_*} {
+    set ports [get_ports $pattern]
+    set worst ""
+    foreach end [find_timing_paths -corner $corner -path_delay max $direction $ports -group_path_count 1] {
+      set worst [get_property $end slack]
+    }
+    lappend result [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+  }
+  return $result
+}
+
 # An RVT cell takes about 6% less internal power than its LVT twin at TT and has 3 to 4% less input
 # capacitance, and it is slower at every corner. Each pass gives every LVT logic cell and register
 # whose worst setup slack at the corner is at least the pass's floor its RVT twin and reads the SDC
@@ -119,6 +198,11 @@ proc power_to_rvt {corner floors margin hold_corner hold_margin} {
   rvt_masters
   set db [ord::get_db]
   set block [ord::get_db_block]
+  set interface [interface_cells]
+  lassign [interface_slack $corner] from_geo to_rast
+  puts "eco_setup_vt: [dict size $interface] cells on the geo_ input and rast_ output paths keep LVT; before the\
+    swap those paths have $from_geo and $to_rast ps of setup"
+
   set tree {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -133,6 +217,7 @@ proc power_to_rvt {corner floors margin hold_corner hold_margin} {
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       if {[$master isBlock] || [dict exists $tree [$inst getName]] || [$inst isDoNotTouch]} continue
+      if {[string match spare_* [$inst getName]] || [dict exists $interface [string map {\\ {}} [$inst getName]]]} continue
       if {![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_R twin_name]} continue
       if {[string match ICG* [$master getName]]} continue
       set twin [$db findMaster $twin_name]
@@ -195,6 +280,8 @@ proc power_to_rvt {corner floors margin hold_corner hold_margin} {
     puts [format "eco_setup_vt: floor %s ps, %d cells take RVT, %d taken back, setup %.1f ps, hold %.1f ps" $floor \
       [dict size $pass] $taken_back [worst_slack -corner $corner -max] [worst_slack -corner $hold_corner -min]]
   }
+  lassign [interface_slack $corner] from_geo to_rast
+  puts "eco_setup_vt: after the swap the geo_ input and rast_ output paths have $from_geo and $to_rast ps of setup"
   set counts [dict create]
   dict for {name master} $swapped {
     dict incr counts [$master getName]
