@@ -99,7 +99,7 @@ proc advance_late_branches {limit reach} {
     set pin [sta::find_pin [$clock_pin getName]]
     if {[get_full_name [get_property $pin clocks]] ne "clk"} continue
     set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} continue
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} continue
     set driver [net_driver [$clock_pin getNet]]
     if {$driver eq ""} continue
     dict lappend branches [[$driver getInst] getName] $arrival

@@ -25,12 +25,18 @@ proc clock_domain_root {net} {
   }
 }
 
+# The late rise arrival at a pin, or "" where the clock does not reach it: a spare module's flops,
+# behind a clock gate whose enable is tied low, read -inf (flow/spare_cells.tcl).
 proc pin_arrival {name} {
   set pin [sta::find_pin $name]
   if {$pin eq "" || $pin eq "NULL"} {
     return ""
   }
-  get_property $pin arrival_max_rise
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+    return ""
+  }
+  return $arrival
 }
 
 proc register_count {net} {

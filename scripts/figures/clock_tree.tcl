@@ -44,7 +44,7 @@ proc arrival_summary {pins} {
   set values {}
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
       error "no clock arrival at [get_full_name $pin]"
     }
     lappend values $arrival
@@ -136,11 +136,17 @@ figure_run "Clock tree at the $::env(FIGURES_CORNER) corner" {
     # registers and macros of this clock
     # A macro clock pin without setup checks (the register files' write clocks) is no register
     # to the timer, so macro pins are found by their clock attribute instead.
+    # The spare modules' flops (flow/spare_cells.tcl) clock only in scan shift: their clock gate's
+    # enable is tied low, so they have no arrival here and are counted apart.
     set register_pins {}
+    set spare_pins 0
     foreach pin [all_registers -clock $clock -clock_pins] {
-      if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
-        lappend register_pins $pin
+      if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
+      if {[string match spare_* [get_full_name $pin]]} {
+        incr spare_pins
+        continue
       }
+      lappend register_pins $pin
     }
     set macro_pins {}
     foreach master $macro_masters {
@@ -160,6 +166,7 @@ figure_run "Clock tree at the $::env(FIGURES_CORNER) corner" {
     lassign [arrival_summary $register_pins] low mean high
     set skew [expr {$high - $low}]
     figure ${clock}_register_pins [llength $register_pins]
+    figure ${clock}_spare_register_pins $spare_pins
     figure ${clock}_insertion_min_ps [format %.1f $low]
     figure ${clock}_insertion_mean_ps [format %.1f $mean]
     if {$high <= 0.0} {
