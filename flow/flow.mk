@@ -54,7 +54,7 @@ FORCE:
 
 synth: $(FLOW_WORK)/constraints.done
 floorplan: $(FLOW_WORK)/floorplan.done
-place: $(FLOW_WORK)/place.done
+place: $(FLOW_WORK)/place.done $(FLOW_RESULTS)/1_2_yosys_spares.v
 cts: $(FLOW_WORK)/cts.done
 route: $(FLOW_WORK)/route.done
 eco: $(FLOW_WORK)/eco.done
@@ -115,6 +115,15 @@ $(FLOW_WORK)/place.done: $(FLOW_WORK)/floorplan.done $(FLOW_WORK)/stamps/place
 	  PCU_CHECK_DB=$(FLOW_RESULTS)/3_place.odb PCU_CHECK_SCAN=1
 	@touch $@
 
+# The synthesized netlist with the spare modules, which sign-off's equivalence check reads
+# (scripts/synth_with_spares.py). It takes a few seconds, so it is written again whenever the
+# placement or the script is newer.
+$(FLOW_RESULTS)/1_2_yosys_spares.v: $(FLOW_WORK)/place.done $(PCU_ROOT)/scripts/synth_with_spares.py
+	python3 $(PCU_ROOT)/scripts/synth_with_spares.py --netlist $(FLOW_RESULTS)/1_2_yosys.v \
+	  --manifest $(FLOW_RESULTS)/spare_cells.tsv --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --out $@.new
+	mv $@.new $@
+
 # clock tree, with the timing repair of POST_CTS_TCL
 $(FLOW_WORK)/cts.done: $(FLOW_WORK)/place.done $(FLOW_WORK)/stamps/cts
 	$(ORFS_LATE) do-cts
@@ -171,7 +180,7 @@ $(FLOW_WORK)/eco.done: $(FLOW_RESULTS)/5_3_route_unfixed.odb $(FLOW_WORK)/stamps
 	@touch $@
 
 # final report, netlist, parasitics and GDS
-$(FLOW_WORK)/finish.done: $(FLOW_WORK)/eco.done
+$(FLOW_WORK)/finish.done: $(FLOW_WORK)/eco.done $(FLOW_RESULTS)/1_2_yosys_spares.v
 	$(ORFS_ECO) do-finish
 	$(ORFS_ECO) do-gds
 	@touch $@

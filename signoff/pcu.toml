@@ -9,7 +9,9 @@ results = "build/flow/results/asap7/pcu/base"
 layout = "$results/6_final"
 
 [files]
-synth = "$results/1_2_yosys.v"
+# The synthesized netlist with the spare modules that placement adds (scripts/synth_with_spares.py): the
+# spare flops feed the chains' scan inputs, and equiv leaves a register undecided that this netlist lacks.
+synth = "$results/1_2_yosys_spares.v"
 odb = "$layout.odb"
 gds = "$results/6_final.gds"
 
