@@ -298,7 +298,10 @@ registers, keeps its own tree from the builder.
 The memories are clocked at about the depth of the registers, one cell below a regional gate or buffer as a
 register is. A register file's clock pin hangs one BUFx12 below the regional gate of its section, beside the pin.
 The two bank gates of the record store are copied so that each record macro has its own gate beside its clock pin,
-taken up to ICGx5 for the macro's 25 fF pin, and each gate hangs straight on a regional buffer of the free clock.
+taken up to ICGx8DC for the macro's 25 fF pin, and each gate hangs straight on a regional buffer of the free clock.
+Up to release 3.0 the gates were ICGx5, whose pins came 3.3 ps after the registers' mean at SS in run 25, so that
+1,266 write-data bits took a hold buffer against the banks' 13 ps of hold; an ICGx8DC drives the pin about 14 ps
+sooner at SS.
 Their enable follows ``rast_ready``, which arrives 400 ps into the cycle, and a bank gate takes the clock 13 to
 22 ps ahead of the registers' mean at SS (run 21). Run 19's tree had two BUFx12 ahead of a register file's pin and
 one ahead of a bank gate, and clocked the memories 32 ps after the registers' mean at SS, 20 to 50 ps after the
@@ -374,6 +377,89 @@ east half, so both of its ends lie near the scan ports on the south edge. ASAP7'
 output, so the chain inverts at every stage. A buffer sits at each scan port. The floorplan check in ``make test``
 traces every chain back from its scan output and fails unless each scan flop lies on exactly one chain of one
 domain.
+
+Spare cells
+-----------
+
+The block carries spare cells from release 4.0 on, so that a logic fix found after any of the eight copies is taped
+out can be made in metal alone. The cells stand in spare modules, all alike, on a regular grid over the standard-cell
+area. Every spare cell's name starts with ``spare_``, then its module's grid place and its kind and number, as in
+``spare_x03y05_nand2_1``. The kinds were chosen for the fixes that this design would most likely need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells a module
+     - for
+   * - SDFHx1 (scan flop)
+     - 2
+     - one more register bit: a delayed valid, a held configuration bit, a stage added to a path
+   * - ICGx1 (clock gate)
+     - 1
+     - clocks the module's two flops; an ECO gives it the enable of the new register, or the tie-high
+   * - INVx2
+     - 2
+     - a wrong polarity of an enable or a select in a lane's classification, an inverted configuration bit,
+       the select of a multiplexer
+   * - BUFx2
+     - 2
+     - a new connection across a module's reach, or a few picoseconds of hold
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - a changed configuration decode
+   * - AND2x2
+     - 1
+     - a missing qualifier on a record's valid, in one cell
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - a decode or select of three or four terms in one cell
+   * - AO22x1
+     - 1
+     - a two-input multiplexer, with one of the inverters on its select (the kit has no multiplexer cell)
+   * - XOR2x2
+     - 1
+     - a reversed comparison or sign test, as in a lane's edge or facing test
+   * - TIELOx1, TIEHIx1
+     - 2, 1
+     - the module's ties; the tie-high gives an ECO a constant 1
+
+A module is 21 cells in two rows, about 4.9 um wide. Its logic inputs alternate between its two tie-low cells,
+its flops' data inputs and its clock gate's enable take the first, and every output but the flops' stays open. The
+logic cells, the tie cells and the tie nets are dont_touch. The flops and the clock gate are not, since the chains
+and the clock tree reconnect their pins; the flow's own scripts leave them out by name. The clock gate's clock
+is a leaf unit of the free ``clk`` below a regional buffer, like a group of ungated registers, and drives the
+module's two flops without a tree. Its enable is tied low and its test enable is ``scan_en``, so the flops clock
+only in scan shift and cost no functional clock power beyond the gate's own clock pin and leaf wire. The flops
+are scan flops with their data tied low, stitched into the chains by placement like every other flop, so the
+chains' check, the scan shift simulation and the power figures count them. A flop used by an ECO takes its data from
+the new logic and its module's gate takes the new register's enable, or the tie-high for every cycle; the flop
+stays in its chain and so stays testable.
+
+The grid has 8 columns and 10 rows, evenly over the core: a pitch of 23.1 um both ways. Each module stands at its
+grid point, or at the nearest place within 16 um (x plus y) that lies on rows (so off the macros and their
+halos), clear of hard blockages, other modules and the core's outer 2.16 um, where the pins are. The channels
+between the record banks have soft blockages, which keep the placer's logic out; modules may stand there, since the
+banks' write-data hold buffers lie there. Every standard cell has a complete, free module within 30 um, counted in
+x plus y from centre to centre: about 25 um in the open, more in the corners beside the record banks. The spare
+cells take between 1% and 2% of the standard-cell area (fill, decap and tap cells left out). ``make spare-report``
+measures the count, kinds, area and reach on the final layout and fails outside these bounds.
+
+The modules are placed, FIXED, after global placement and before the chains are stitched. The manifest that this
+step writes lists every spare cell's master, place and orientation, and every later stage that could touch a spare
+cell (resizing, detailed placement, the placement's timing repair, the clock tree and its repair, global and
+detailed routing with their repairs, filler insertion, each round of the routed ECO and its threshold-voltage swaps,
+and the final report) checks every spare cell against it, prints how many it found and left alone, and stops on any
+change. Sign-off's logic checks compare in functional mode, where a spare flop holds and feeds only the next flop's
+scan input. The equivalence check still leaves a register of the final netlist undecided that the synthesized
+netlist lacks, and 93 spare flops feed a design flop's scan input, so sign-off reads the synthesized netlist with
+the spare modules written in as placement made them (``scripts/synth_with_spares.py``, from the manifest). The
+comparison with the RTL rests on its random runs for the spare flops, as for any register that the RTL lacks.
+
+A metal-only ECO (``make metal-eco``) makes a change, written as new cells of the kit's masters and the
+connections to make and break, in the nearest free spare cells of those masters, and reroutes only the nets that
+it changes, with every other net held, as the routed ECO does. It moves, adds, removes and resizes no cell, and it
+stops on a master with no free spare cell within 30 um of the cells that the new cell connects.
 
 Memories
 --------
@@ -511,7 +597,11 @@ combinational power on the workload's window, which sign-off judges as a goal. T
 every milliwatt counts eight times. Three choices carry most of that budget: the ``clk`` tree's leaf level stays
 LVT with leaf gates of up to twenty registers, the tree stage repairs hold with delay cells, and the routed ECO
 gives every cell with enough setup slack its RVT twin (``runs/24-power-recovery.rst``). Run 24 reads 58.53 mW,
-against 65.56 mW in run 23.
+against 65.56 mW in run 23. The cells of the interface paths keep LVT: from each ``geo_`` input through its logic
+to the first registers, and from the last registers through their logic to each ``rast_`` output. Their budgets
+are the cluster's estimate and the eight copies sit at different distances from the rasterizer, so those paths keep
+at least 60 ps of setup at SS inside their budgets; the swap took the worst ``rast_record`` output from 103.4 ps (run
+19) to 30.0 ps (run 24) when they were swapped too.
 
 Budgets
 -------
