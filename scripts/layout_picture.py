@@ -1,4 +1,4 @@
-"""Draws the layout for the README: cells coloured by unit, the macros with their names, the pins."""
+"""Draws the layout for the README: cells coloured by unit, the spare modules, the macros with their names, the pins."""
 
 import argparse
 import os
@@ -21,12 +21,14 @@ UNIT_COLOURS = {
     "top level": 0x9c755f,
 }
 GREY = 0xbab0ac
+SPARE = 0x000000
 CORE = 0xf2f2f2
 MACRO = 0xe4e4e4
 
 # Cells are drawn this much larger on each side, so that a unit reads as one area and not as a
-# speckle of single cells between the fill.
+# speckle of single cells between the fill. A spare module, two rows high, is drawn larger still.
 GROWTH = 0.2
+SPARE_GROWTH = 0.8
 
 # width of a character of the text font, as a share of the text size
 CHARACTER_WIDTH = 0.85
@@ -73,6 +75,7 @@ def main():
     picture.layer("grey", fill=GREY)
     for unit in layout_table.UNIT_NAMES:
         picture.layer(unit, fill=UNIT_COLOURS[unit])
+    picture.layer("spare", fill=SPARE)
     picture.layer("macro", fill=MACRO, frame=0x404040)
     picture.layer("swatch", frame=0x808080)
     picture.layer("die", frame=0x404040)
@@ -85,14 +88,21 @@ def main():
 
     # standard cells
     regions = {name: db.Region() for name in ["grey"] + layout_table.UNIT_NAMES}
+    spares = db.Region()
+    spare_modules = set()
     dbu = picture.layout.dbu
     for cell in layout.cells.values():
         if cell.kind in ("physical", "macro"):
+            continue
+        if cell.name.startswith("spare_"):
+            spares.insert(db.DBox(*cell.box).to_itype(dbu))
+            spare_modules.add(cell.name.split("_")[1])
             continue
         target = "grey" if cell.kind in ("clock", "repair") else cell.unit
         regions[target].insert(db.DBox(*cell.box).to_itype(dbu))
     for name, region in regions.items():
         picture.region(name, region.sized(int(round(GROWTH / dbu))).merged())
+    picture.region("spare", spares.sized(int(round(SPARE_GROWTH / dbu))).merged())
 
     # supply mesh, drawn as outlines only
     for _, _, box in layout.straps:
@@ -141,7 +151,8 @@ def main():
     # legend below the die
     margin = 5.0
     entries = [(unit, unit) for unit in layout_table.UNIT_NAMES]
-    entries += [("grey", "clock tree and repair buffers"), ("core", "fill, decap and tap cells"), ("macro", "macro"),
+    entries += [("grey", "clock tree and repair buffers"), ("spare", f"spare modules, {len(spare_modules)}"),
+                ("core", "fill, decap and tap cells"), ("macro", "macro"),
                 ("mesh", "M8 and M9 supply mesh")]
     entries += [(label, f"{label}, {counts[label]}") for label, _, _ in PIN_GROUPS]
     columns = 2
