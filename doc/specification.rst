@@ -298,10 +298,12 @@ registers, keeps its own tree from the builder.
 The memories are clocked at about the depth of the registers, one cell below a regional gate or buffer as a
 register is. A register file's clock pin hangs one BUFx12 below the regional gate of its section, beside the pin.
 The two bank gates of the record store are copied so that each record macro has its own gate beside its clock pin,
-taken up to ICGx8DC for the macro's 25 fF pin, and each gate hangs straight on a regional buffer of the free clock.
-Up to release 3.0 the gates were ICGx5, whose pins came 3.3 ps after the registers' mean at SS in run 25, so that
-1,266 write-data bits took a hold buffer against the banks' 13 ps of hold; an ICGx8DC drives the pin about 14 ps
-sooner at SS.
+taken up to ICGx5 for the macro's 25 fF pin, and each gate hangs straight on a regional buffer of the free clock.
+In run 25 the bank pins came 3.3 ps after the registers' mean at SS, and 1,266 write-data bits took a hold buffer
+against the banks' 13 ps of hold. An ICGx8DC drives the pin about 14 ps sooner at SS (28.0 against 42.1 ps in the
+SLVT views), but its enable needs 20 to 30 ps more setup; in run 26 the bank enables, which follow ``rast_ready``,
+became the worst setup endpoint at global route for 228 hold buffers fewer at the tree stage, so the gates stay
+ICGx5.
 Their enable follows ``rast_ready``, which arrives 400 ps into the cycle, and a bank gate takes the clock 13 to
 22 ps ahead of the registers' mean at SS (run 21). Run 19's tree had two BUFx12 ahead of a register file's pin and
 one ahead of a bank gate, and clocked the memories 32 ps after the registers' mean at SS, 20 to 50 ps after the
@@ -427,9 +429,10 @@ area. Every spare cell's name starts with ``spare_``, then its module's grid pla
 A module is 21 cells in two rows, about 4.9 um wide. Its logic inputs alternate between its two tie-low cells,
 its flops' data inputs and its clock gate's enable take the first, and every output but the flops' stays open. The
 logic cells, the tie cells and the tie nets are dont_touch. The flops and the clock gate are not, since the chains
-and the clock tree reconnect their pins; the flow's own scripts leave them out by name. The clock gate's clock
-is a leaf unit of the free ``clk`` below a regional buffer, like a group of ungated registers, and drives the
-module's two flops without a tree. Its enable is tied low and its test enable is ``scan_en``, so the flops clock
+and the clock tree reconnect their pins; the flow's own scripts leave them out by name. The clock gate hangs on the
+nearest regional buffer of the free ``clk``, one cell below it as a leaf gate is, and drives the module's two flops
+without a tree; as leaf units of their own, which the regions are built from, the 80 gates took 13 more free regions
+and 0.24 mW more in the tree's buffers at the tree stage (run 26). Its enable is tied low and its test enable is ``scan_en``, so the flops clock
 only in scan shift and cost no functional clock power beyond the gate's own clock pin and leaf wire. The flops
 are scan flops with their data tied low, stitched into the chains by placement like every other flop, so the
 chains' check, the scan shift simulation and the power figures count them. A flop used by an ECO takes its data from
