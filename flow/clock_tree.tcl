@@ -4,8 +4,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
 
-# The spare modules' clock gates stay as placed, each on the free clock as a leaf unit of its own
-# kind, which drives its two flops without a tree (flow/spare_cells.tcl).
+# The spare modules' clock gates stay as placed and drive their two flops without a tree. Each hangs
+# on the nearest regional buffer of the free clock once the regions are built, without a leaf unit
+# of its own (flow/spare_cells.tcl).
 source [file join [file dirname [info script]] spare_cells.tcl]
 spare::check "placement, before the clock tree"
 
@@ -255,6 +256,7 @@ foreach inst [$block getInsts] {
 # register, is one cell below its regional cell. Run 19 had two BUFx12 ahead of a memory pin and one
 # ahead of a bank gate, and clocked the memories 20 to 50 ps after the registers beside them at SS.
 set ::units [dict create]
+set ::spare_clock_pins {}
 proc add_unit {section iterm kind} {
   dict lappend ::units $section [list $iterm $kind]
 }
@@ -269,7 +271,7 @@ dict for {section net} $section_nets {
     } elseif {[$inst getName] in $coarse_gates} {
       continue
     } elseif {[spare::is_spare $inst]} {
-      add_unit $section $iterm spare
+      lappend ::spare_clock_pins $iterm
     } elseif {[string match ICG* [$master getName]]} {
       add_unit $section $iterm [expr {$inst in $memory_gates ? "bank" : "gate"}]
     } elseif {[$master isBlock]} {
@@ -380,6 +382,7 @@ proc tap_of {iterm} {
 }
 
 set regional_gates 0
+set free_regions {}
 set leaf_units 0
 set leaf_nets {}
 dict for {section members} $::units {
@@ -414,6 +417,7 @@ dict for {section members} $::units {
         set first [add_cell $::delay_buffer ${name}_second $first $x $y]
       }
       set region_net [add_cell BUFx12_ASAP7_75t_L $name $first $x $y]
+      lappend free_regions [list $region_net $x $y]
     } else {
       set original [$block findInst $section]
       set gate [odb::dbInst_create $block [$db findMaster ICGx5_ASAP7_75t_L] $name]
@@ -445,6 +449,26 @@ dict for {section members} $::units {
     }
   }
 }
+# spare clock gates on the nearest free regional buffer
+# In a tree-stage study, spare clock gates as leaf units of their own took 13 more free regions, a
+# BUFx4f and a BUFx12 each, and the tree's buffers 0.37 mW more at full load than run 25's.
+foreach iterm $::spare_clock_pins {
+  lassign [centre_of [list $iterm]] x y
+  set best ""
+  foreach region $free_regions {
+    lassign $region net region_x region_y
+    set distance [expr {abs($region_x - $x) + abs($region_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {$best eq ""} {
+    error "clock_tree: no free regional buffer for the spare clock gate [[$iterm getInst] getName]"
+  }
+  move_loads [list $iterm] [lindex $best 1]
+}
+puts "clock_tree: [llength $::spare_clock_pins] spare clock gates on the nearest of [llength $free_regions] free regional buffers"
+
 foreach gate_name $coarse_gates {
   set gate [$block findInst $gate_name]
   set output [[$gate findITerm GCLK] getNet]
