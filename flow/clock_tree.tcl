@@ -152,7 +152,6 @@ proc needs_strong_gate {group} {
 }
 set larger_gate [$db findMaster ICGx3_ASAP7_75t_L]
 set strong_gate [$db findMaster ICGx5_ASAP7_75t_L]
-set bank_gate [$db findMaster ICGx8DC_ASAP7_75t_L]
 set leaf_gates {}
 set clone_count 0
 foreach inst [$block getInsts] {
@@ -222,13 +221,11 @@ foreach inst [$block getInsts] {
   }
   if {[llength $loads] == 0 || !$macros_only} continue
   # A record macro's clock pin is about 25 fF, which the synthesized ICGx2 drove in 95 ps at SS.
-  # Runs 24 and 25 clocked the banks through ICGx5, and their pins came 3.3 ps after the registers'
-  # mean at SS, so that 1,266 write-data bits, driven straight from registers, took a hold buffer
-  # against the banks' 13 ps of hold. In the SLVT views at SS an ICGx8DC drives 25 fF in 28.0 ps
-  # against ICGx5's 42.1 ps, with 26 ps of slew for 43, so the banks are clocked about 14 ps
-  # earlier; their chip enables had 44.7 ps of setup and their read data 158.9 ps of hold at FF
-  # in run 25. Its clock pin takes 5.9 fF for 2.2 on the regional cell above it.
-  $inst swapMaster $bank_gate
+  # An ICGx8DC drives it in 28.0 ps against ICGx5's 42.1 ps (SLVT views, SS), which would clock the
+  # banks about 14 ps earlier and spare write-data hold buffers, but its enable needs 20 to 30 ps
+  # more setup. In a trial the enables, which follow rast_ready, became the worst setup endpoint
+  # at global route (-0.5 ps), for 228 hold buffers and 0.05 mW fewer at the tree stage.
+  $inst swapMaster $strong_gate
   set gate_name [$inst getName]
   set copy 0
   foreach iterm [lrange $loads 1 end] {
