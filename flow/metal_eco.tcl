@@ -381,13 +381,14 @@ dict for {name place} $after_places {
 }
 
 set changed {}
-dict for {name record} [net_records $after_places] {
+set after_nets [net_records $after_places]
+dict for {name record} $after_nets {
   if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $record} {
     lappend changed $name
   }
 }
 dict for {name record} $before_nets {
-  if {![dict exists [net_records $after_places] $name]} {
+  if {![dict exists $after_nets $name]} {
     error "metal_eco: net $name is gone"
   }
 }
