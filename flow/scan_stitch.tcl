@@ -8,7 +8,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The spare modules are placed first, so that the chains take in their flops.
+# The spare modules are placed first; their flops stand on no chain (flow/spare_cells.tcl).
 source [file join [file dirname [info script]] spare_cells.tcl]
 spare::create
 
@@ -58,7 +58,7 @@ proc center {inst} {
 # scan flops by clock domain
 set flops [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [spare::is_spare $inst]} continue
   set domain [clock_source [[$inst findITerm CLK] getNet]]
   lassign [center $inst] x y
   dict lappend flops $domain [list $x $y $inst]

@@ -4,13 +4,15 @@
 # The specification's section on spare cells gives the kinds and counts and the reason for each.
 # Every spare cell's name starts with spare_, followed by its module's grid position (spare_x03y05_)
 # and its kind and number (nand2_1). A module's logic inputs, its flops' data inputs and its clock
-# gate's enable are tied low by the module's own tie cells, and the logic outputs stay open. The
-# module's two scan flops are clocked by its clock gate, whose enable is tied low and whose test
-# enable is the scan enable: they clock only in scan shift, and the chains take them in like every
-# other flop (flow/scan_stitch.tcl). The logic cells, the tie cells and the tie nets are dont_touch,
-# so that no repair resizes, buffers or removes them; the flops and the clock gate are not, since
-# the chains and the clock tree reconnect their pins (odb refuses that on a dont_touch instance),
-# and the flow's own scripts leave them out by name. Every module is placed FIXED (odb's FIRM) after
+# gate's enable are tied low by the module's own tie cells, and the outputs stay open. The module's
+# two scan flops, their data and scan inputs tied low, are clocked by its clock gate, whose enable is
+# tied low and whose test enable is the scan enable, and they stand on no chain: behind a gate so
+# held, sign-off's timer gives them no clock in either mode, so in run 26, where the chains took
+# them in, the 67 scan inputs and scan outputs that they fed were unconstrained. An ECO that uses a
+# flop stitches it into a chain in metal if it is to be tested. The logic cells, the tie cells and
+# the tie nets are dont_touch, so that no repair resizes, buffers or removes them; the flops and the
+# clock gate are not, since the clock tree reconnects the gate's clock (odb refuses that on a
+# dont_touch instance), and the flow's own scripts leave them out by name. Every module is placed FIXED (odb's FIRM) after
 # global placement, on rows only, so off the macros and their halos, and off hard blockages and the
 # core's edge.
 
@@ -362,11 +364,8 @@ proc spare::build_module {module x y row_height placed_cells row_orients scan_en
     if {$kind eq "flop"} {
       [$inst findITerm CLK] connect $gated
       [$inst findITerm D] connect [lindex $low 0]
+      [$inst findITerm SI] connect [lindex $low 0]
       [$inst findITerm SE] connect $scan_enable
-      # The chains connect SI and QN; until then each flop feeds itself.
-      set own [odb::dbNet_create $block "${name}_qn"]
-      [$inst findITerm QN] connect $own
-      [$inst findITerm SI] connect $own
     } elseif {[logic_kind $kind]} {
       foreach iterm [signal_iterms $inst in] {
         $iterm connect [lindex $low [expr {$turn % 2}]]
@@ -378,8 +377,8 @@ proc spare::build_module {module x y row_height placed_cells row_orients scan_en
 }
 
 # Compares every spare cell with the manifest: the same cells, masters, places and orientations,
-# FIXED, inputs still on their module's tie nets (the flops' scan pins and the clock gate's clock
-# and test enable aside), logic outputs open, the clock gate driving only its module's flops, and no
+# FIXED, inputs still on their module's tie nets (the flops' clock and scan enable and the clock
+# gate's clock and test enable aside), logic and flop outputs open, the clock gate driving only its module's flops, and no
 # other spare cell in the database. Prints how many it found and left alone, and stops on any
 # difference.
 proc spare::check {stage} {
@@ -435,19 +434,21 @@ proc spare::check {stage} {
     set ties [list ${module}_tielo_net_0 ${module}_tielo_net_1]
     foreach iterm [signal_iterms $inst in] {
       set pin [[$iterm getMTerm] getName]
-      if {$kind eq "flop" && $pin in {SI SE CLK}} continue
+      if {$kind eq "flop" && $pin in {SE CLK}} continue
       if {$kind eq "icg" && $pin in {SE CLK}} continue
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getName] ni $ties} {
         lappend faults "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not its module's tie"
       }
     }
-    if {[logic_kind $kind]} {
+    if {[logic_kind $kind] || $kind eq "flop"} {
       foreach iterm [signal_iterms $inst out] {
         if {[$iterm getNet] ne "NULL"} {
           lappend faults "$name/[[$iterm getMTerm] getName] drives [[$iterm getNet] getName]"
         }
       }
+    }
+    if {[logic_kind $kind]} {
       if {![$inst isDoNotTouch]} {
         lappend faults "$name is no longer dont_touch"
       }

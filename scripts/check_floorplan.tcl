@@ -258,10 +258,16 @@ proc clock_port {net} {
 }
 
 if {[info exists ::env(PCU_CHECK_SCAN)] && $::env(PCU_CHECK_SCAN)} {
+  # The spare modules' flops (flow/spare_cells.tcl) stand on no chain.
   set scan_flops 0
+  set spare_flops 0
   foreach inst $cells {
     if {[string match SDF* [[$inst getMaster] getName]]} {
-      incr scan_flops
+      if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+      } else {
+        incr scan_flops
+      }
     }
   }
   set on_chain [dict create]
@@ -288,7 +294,10 @@ if {[info exists ::env(PCU_CHECK_SCAN)] && $::env(PCU_CHECK_SCAN)} {
       }
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
-      if {[string match SDF* $master]} {
+      if {[string match SDF* $master] && [string match spare_* [$inst getName]]} {
+        lappend faults "scan chain $index: reaches the spare flop [$inst getName]"
+        break
+      } elseif {[string match SDF* $master]} {
         lappend members [$inst getName]
         lappend domains [clock_port [[$inst findITerm CLK] getNet]]
         set net [[$inst findITerm SI] getNet]
@@ -323,6 +332,7 @@ if {[info exists ::env(PCU_CHECK_SCAN)] && $::env(PCU_CHECK_SCAN)} {
   if {$missing} {
     lappend faults "scan chains: $missing of $scan_flops scan flops are on no chain"
   }
+  puts "scan chains: $spare_flops spare flops on no chain
 } else {
   puts "scan chains: not checked, PCU_CHECK_SCAN is not set"
 }

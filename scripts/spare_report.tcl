@@ -5,7 +5,8 @@
 # PCU_SPARE_DISTANCE_UM (the distance within which every standard cell must have a free, complete
 # module), PCU_SPARE_SHARE_MIN and PCU_SPARE_SHARE_MAX (the spare cells' share of the standard-cell
 # area, in percent). A module is complete when it holds every kind of flow/spare_cells.tcl in its
-# count, each cell still free: its inputs on its module's tie nets and its logic outputs open.
+# count, each cell still free: its inputs on its module's tie nets (clock and scan enable aside) and
+# its outputs open.
 # The distance is measured from a cell's centre to the module's centre, in x plus y. Standard
 # cells are every cell but the macros, the filler, decap and tap cells. Exits 1 on any miss, on an
 # empty database or on no spare cell.
@@ -68,13 +69,13 @@ foreach inst [$block getInsts] {
   set ties [list ${module}_tielo_net_0 ${module}_tielo_net_1]
   foreach iterm [spare::signal_iterms $inst in] {
     set pin [[$iterm getMTerm] getName]
-    if {$kind eq "flop" && $pin in {SI SE CLK}} continue
+    if {$kind eq "flop" && $pin in {SE CLK}} continue
     if {$kind eq "icg" && $pin in {SE CLK}} continue
     if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ni $ties} {
       set free 0
     }
   }
-  if {[spare::logic_kind $kind]} {
+  if {[spare::logic_kind $kind] || $kind eq "flop"} {
     foreach iterm [spare::signal_iterms $inst out] {
       if {[$iterm getNet] ne "NULL"} {
         set free 0

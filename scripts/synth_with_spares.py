@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 """The synthesized netlist with the spare modules that placement adds (flow/spare_cells.tcl).
 
-Sign-off's equivalence check compares the final netlist with this one. The spare flops feed the scan
-inputs of the chains' next flops, and a register of the final netlist that the synthesized netlist
-lacks is left undecided there, so the spare cells are written into the synthesized netlist as
+Sign-off's equivalence check compares the final netlist with this one. A register of the final
+netlist that the synthesized netlist lacks is left undecided there (run 26, where the spare flops fed
+the chains' next flops), so the spare cells are written into the synthesized netlist as
 placement made them: each module's tie cells, its clock gate on clk with its enable tied low and its
 test enable on scan_en, its two scan flops behind the gate with their data tied low, and its logic
-cells with every input tied low and their outputs open. The scan inputs are tied low, since the
-chains do not exist before placement. The cells and their order come from the manifest that
+cells with every input tied low and their outputs open; the flops' scan inputs are tied low too,
+since they stand on no chain. The cells and their order come from the manifest that
 placement wrote (spare_cells.tsv), the pins from the kit's LEF. Fails on an unreadable manifest
 line, an unknown master or kind, a netlist without the module or the ports named here, or a netlist
 that holds spare cells already.
@@ -109,7 +109,7 @@ def main():
             elif kind == "icg":
                 connections += [".CLK(clk)", f".ENA({low[0]})", ".SE(scan_en)", f".GCLK({module}_gated_clock)"]
             elif kind == "flop":
-                connections += [f".CLK({module}_gated_clock)", f".D({low[0]})", ".SE(scan_en)", ".SI(1'b0)", ".QN()"]
+                connections += [f".CLK({module}_gated_clock)", f".D({low[0]})", ".SE(scan_en)", f".SI({low[0]})", ".QN()"]
             else:
                 for pin, direction in pins[master]:
                     if direction == "INPUT":
