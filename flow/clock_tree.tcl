@@ -5,8 +5,7 @@ set db [ord::get_db]
 set core [$block getCoreArea]
 
 # The spare modules' clock gates stay as placed and drive their two flops without a tree. Each hangs
-# on the nearest regional buffer of the free clock once the regions are built, without a leaf unit
-# of its own (flow/spare_cells.tcl).
+# on the nearest tap once the taps are built, without a leaf unit of its own (flow/spare_cells.tcl).
 source [file join [file dirname [info script]] spare_cells.tcl]
 spare::check "placement, before the clock tree"
 
@@ -379,7 +378,6 @@ proc tap_of {iterm} {
 }
 
 set regional_gates 0
-set free_regions {}
 set leaf_units 0
 set leaf_nets {}
 dict for {section members} $::units {
@@ -414,7 +412,6 @@ dict for {section members} $::units {
         set first [add_cell $::delay_buffer ${name}_second $first $x $y]
       }
       set region_net [add_cell BUFx12_ASAP7_75t_L $name $first $x $y]
-      lappend free_regions [list $region_net $x $y]
     } else {
       set original [$block findInst $section]
       set gate [odb::dbInst_create $block [$db findMaster ICGx5_ASAP7_75t_L] $name]
@@ -446,26 +443,6 @@ dict for {section members} $::units {
     }
   }
 }
-# spare clock gates on the nearest free regional buffer
-# In a tree-stage study, spare clock gates as leaf units of their own took 13 more free regions, a
-# BUFx4f and a BUFx12 each, and the tree's buffers 0.37 mW more at full load than run 25's.
-foreach iterm $::spare_clock_pins {
-  lassign [centre_of [list $iterm]] x y
-  set best ""
-  foreach region $free_regions {
-    lassign $region net region_x region_y
-    set distance [expr {abs($region_x - $x) + abs($region_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
-    }
-  }
-  if {$best eq ""} {
-    error "clock_tree: no free regional buffer for the spare clock gate [[$iterm getInst] getName]"
-  }
-  move_loads [list $iterm] [lindex $best 1]
-}
-puts "clock_tree: [llength $::spare_clock_pins] spare clock gates on the nearest of [llength $free_regions] free regional buffers"
-
 foreach gate_name $coarse_gates {
   set gate [$block findInst $gate_name]
   set output [[$gate findITerm GCLK] getNet]
@@ -503,6 +480,36 @@ for {set tap 0} {$tap < 16} {incr tap} {
   incr split_taps
 }
 puts "clock_tree: $split_taps taps of more than $::tap_limit loads split in two"
+
+# spare clock gates on the nearest tap
+# Each spare clock gate hangs on the nearest tap buffer once the heavy taps are split, so that no
+# regional buffer, and no port register below one, takes its load. In a tree-stage study, spare clock
+# gates as leaf units of their own took 13 more free regions, a BUFx4f and a BUFx12 each, and the
+# tree's buffers 0.37 mW more at full load than run 25's; on the nearest free regional buffer they
+# took 0.13 mW more, and 31 port registers were left more than 25 ps from the mean, against one.
+set tap_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_h1_\d+(_second)?$} [$inst getName]]} {
+    lassign [centre_of [list [$inst findITerm Y]]] x y
+    lappend tap_nets [list [[$inst findITerm Y] getNet] $x $y]
+  }
+}
+foreach iterm $::spare_clock_pins {
+  lassign [centre_of [list $iterm]] x y
+  set best ""
+  foreach tap $tap_nets {
+    lassign $tap net tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {$best eq ""} {
+    error "clock_tree: no tap for the spare clock gate [[$iterm getInst] getName]"
+  }
+  move_loads [list $iterm] [lindex $best 1]
+}
+puts "clock_tree: [llength $::spare_clock_pins] spare clock gates on the nearest of [llength $tap_nets] tap buffers"
 
 # nets for the builder
 # The builder builds the fabric clock's tree down to its gates, and on clk only below a gate that
