@@ -11,9 +11,9 @@
 #   enable NAME NET         for a new flop: its module's clock gate takes NET as its enable, or the
 #                           module's tie-high cell's output for NET = tiehi
 #
-# A new logic cell needs every input connected. A new flop keeps its clock gate, its scan input and
-# scan enable; its QN stays the chain's link to the next flop, and a new net named for QN is that
-# link. A spare cell that is used keeps its name and records the new cell's name as the property
+# A new logic cell needs every input connected, a new flop its D. A new flop keeps its clock gate
+# and its scan enable; its scan input stays tied low unless the change stitches it into a chain
+# (connect its SI to a chain link, and the next flop's SI to its QN). A spare cell that is used keeps its name and records the new cell's name as the property
 # metal_eco_cell, so that the same change applied again finds it and changes nothing. The stage
 # stops on a statement that it cannot read, on a cell that exists with another master (a resize), on
 # any statement that would move, add or remove a cell, on a master without a free spare cell within
@@ -94,8 +94,8 @@ proc inst_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# A spare cell is free while its inputs, the flops' scan and clock pins and the clock gate's clock
-# and test enable aside, are on its module's tie nets and its logic outputs are open.
+# A spare cell is free while its inputs, the clock and scan enable pins of the flops and the clock
+# gate aside, are on its module's tie nets and its outputs are open.
 proc is_free {inst} {
   if {[odb::dbStringProperty_find $inst metal_eco_cell] ne "NULL"} {
     return 0
@@ -106,13 +106,13 @@ proc is_free {inst} {
   set ties [list ${module}_tielo_net_0 ${module}_tielo_net_1]
   foreach iterm [spare::signal_iterms $inst in] {
     set pin [[$iterm getMTerm] getName]
-    if {$kind eq "flop" && $pin in {SI SE CLK}} continue
+    if {$kind eq "flop" && $pin in {SE CLK}} continue
     if {$kind eq "icg" && $pin in {SE CLK}} continue
     if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ni $ties} {
       return 0
     }
   }
-  if {[spare::logic_kind $kind]} {
+  if {[spare::logic_kind $kind] || $kind eq "flop"} {
     foreach iterm [spare::signal_iterms $inst out] {
       if {[$iterm getNet] ne "NULL"} {
         return 0
@@ -288,8 +288,8 @@ foreach statement $statements {
   }
   set is_new [dict exists $new_cells $inst_name]
   set kind [spare::kind_of [$inst getName]]
-  if {$is_new && $kind eq "flop" && $pin in {SI SE CLK}} {
-    error "metal_eco: line $number: $reference: a new flop keeps its scan and clock pins"
+  if {$is_new && $kind eq "flop" && $pin in {SE CLK}} {
+    error "metal_eco: line $number: $reference: a new flop keeps its clock and scan enable"
   }
   if {$verb eq "disconnect"} {
     if {$is_new} {
@@ -303,8 +303,8 @@ foreach statement $statements {
     }
     continue
   }
-  # a new flop's QN is the chain's link
-  if {$is_new && $kind eq "flop" && $pin eq "QN"} {
+  # a new flop's QN that is a chain's link already (an earlier layout's spare flops stood on the chains)
+  if {$is_new && $kind eq "flop" && $pin eq "QN" && [$iterm getNet] ne "NULL"} {
     set link [$iterm getNet]
     if {[$block findNet $net_name] ne "NULL" && [$block findNet $net_name] ne $link} {
       error "metal_eco: line $number: $net_name exists; a new flop's QN drives its chain link, [$link getName]"
@@ -347,6 +347,7 @@ dict for {name entry} $new_cells {
   foreach iterm [spare::signal_iterms $inst in] {
     set pin [[$iterm getMTerm] getName]
     if {$kind eq "flop" && $pin in {SI SE CLK}} continue
+    if {$kind eq "flop" && $pin ne "D"} continue
     if {![dict exists $connected "[$inst getName]/$pin"]} {
       error "metal_eco: the change leaves $name/$pin ([$inst getName]) on its tie"
     }
