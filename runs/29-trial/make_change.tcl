@@ -1,4 +1,4 @@
-# Writes the metal-only ECO trial's change (runs/26-metal-eco-trial.rst) from a layout: the compute
+# Writes the metal-only ECO trial's change (runs/29-metal-eco-trial.rst) from a layout: the compute
 # domain's shadow of CULL_MODE.BACK is seen inverted by the cull lanes, as the RTL patch beside this
 # script makes it. A new inverter takes the shadow flop's output, and every load of that output moves
 # to the inverter, but the flop's own next-state logic (its hold mux) and the next flop's scan input,
@@ -57,7 +57,7 @@ if {![llength $moved]} {
   error "make_change: [$output getName] has no load outside the flop's own logic"
 }
 set handle [open $::env(TRIAL_CHANGE) w]
-puts $handle "# Metal-only ECO trial, written by runs/26-trial/make_change.tcl from $::env(TRIAL_DB):"
+puts $handle "# Metal-only ECO trial, written by runs/29-trial/make_change.tcl from $::env(TRIAL_DB):"
 puts $handle "# the cull lanes see the shadow of CULL_MODE.BACK ([$flop getName]) inverted."
 puts $handle "# [$output getName] keeps [join $kept {, }]"
 puts $handle "cell eco_back_inverted INVx2_ASAP7_75t_L"
