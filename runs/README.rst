@@ -340,5 +340,31 @@ report was still at hand. Each power figure rests on the testbench and workload 
      - 97,071 (signoff's placed cells)
      - 97.2 mW (standard cells 58.5)
      - release 3.0; the same layout as run 24 byte for byte but for the writers' dates, and the same sign-off figures but for the RTL simulation time (``runs/25-release-3.0.rst``)
+   * - 26
+     - ac58c5a, begun at placement (``make signoff``), sign-off configuration of be1af0b
+     - GDS and full sign-off, ``SIGNOFF FAIL`` (25 passed; clocks, constrained, goals, record), 13 of 14 steps; the ECO ran two rounds (3 and 0 nets rerouted)
+     - +20.5 ps (signoff, extracted)
+     - 0 (signoff)
+     - +9.6 ps (signoff, FF)
+     - 0
+     - 0 (router and ECO's check); signoff's routing and drc passed
+     - 13,890 um\ :sup:`2` (signoff), 211.1 of them in 80 spare modules
+     - 2,498 hold cells at the tree (study) + 297
+     - 98,682 (signoff's placed cells)
+     - 97.7 mW (standard cells 59.05, over the 59.0 goal)
+     - the first layout with spare modules: spare flops on the chains left 67 endpoints unconstrained, the spare gates as leaf units took 13 more free regions and put one port register 1 ps outside the window, ICGx8DC bank gates cost their enables setup; all four were changed (``runs/26-spare-cells.rst``)
+   * - 27
+     - d907b60 from a clean checkout (``make signoff``)
+     - stopped in detailed routing
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - stopped once run 26's sign-off showed that its spare flops on the chains fail ``constrained`` and ``record``
 
 From run 06 on, timing is signoff's or OpenROAD's with propagated clocks, as each row says.

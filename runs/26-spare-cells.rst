@@ -1,0 +1,126 @@
+Run 26: spare modules, first full pass
+======================================
+
+Run 26 is ``make signoff`` in a clone at commit ac58c5a, begun at placement in a copy of run 25's build folder
+(the stamps hold the checkout's path, so synthesis and the floorplan ran again too). Its sign-off step read the
+configuration of be1af0b, which was committed while the flow ran: the synthesized netlist with the spare modules for
+the equivalence check, written by hand for it from the placed layout's manifest. It was the first
+layout with the spare modules of ``flow/spare_cells.tcl``, and it decided the changes that went into release 4.0's
+run. It ran on 8 threads, 1 h 22 min from placement to the end of the routed ECO, 43.6 min and 36.3 GB in detailed
+routing.
+
+What it had
+-----------
+
+* 80 spare modules of 21 cells on an 8 by 10 grid of 23.1 um, each with two scan flops on the chains, clocked by
+  the module's clock gate (enable tied low, test enable ``scan_en``); each gate was a leaf unit of its own on the
+  free clock, which the regions are built from.
+* Record bank gates on ICGx8DC in place of ICGx5, to clock the banks about 14 ps earlier (0a828ae).
+* The routed ECO's power swap left every cell of the interface paths in LVT (3256b49).
+
+Result
+------
+
+``SIGNOFF FAIL pcu: 25 passed; failed: clocks, constrained, goals, record``, and ``checks: 13 passed, 1 failed``:
+every step of ``make signoff`` before the sign-off itself passed, the spare report on the final layout among them
+(80 complete modules, 211.1 um\ :sup:`2` or 1.52% of the standard-cell area, every cell within 25.5 um), the routed ECO ran two rounds (3 nets rerouted, then none), and every stage
+found its 1,680 spare cells and left them alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what failed
+     - cause
+     - changed for release 4.0
+   * - constrained
+     - 67 endpoints unconstrained in both modes: the scan inputs of the design flops that follow a spare flop on
+       a chain, and ``scan_out[2]``, ``[3]`` and ``[6]``
+     - behind a clock gate whose enable is tied low the timer gives the spare flops no clock in either mode, so
+       what they launch has no arrival
+     - the spare flops stand on no chain (e9858b7)
+   * - clocks
+     - ``port_skew/func/SS/clk`` 45.4 ps against 44.4: ``u_record_store.rast_record[490]`` at 321.7 ps against the
+       mean of 276.3 ps
+     - the tree stage left 15 port registers more than 25 ps from the mean (run 25: 1), with the 80 spare gates
+       in the free clock's regions
+     - the spare gates hang on the taps (0d30d1d)
+   * - goals
+     - ``standard_cell_power_mw`` 59.052 against 59.0 (clock 10.20, sequential 21.38, combinational 27.47; run 25:
+       9.80, 21.31, 27.41)
+     - the spare gates' 13 more free regions, and the interface cells in LVT
+     - the spare gates on the taps, and the interface cells' margin of 60 ps (d6c61e8)
+   * - record
+     - ``excepted_endpoints`` 2,790 against 2,802, which must match
+     - the chains' ends and starts that the spare flops took, no longer timed
+     - (the spare flops off the chains)
+
+Found on the way
+----------------
+
+* **Equivalence.** Against the synthesized netlist alone, ``equiv`` left 93 spare flops undecided, those whose
+  output reached a design flop's scan input (``signoff run --only equiv`` on run 26's placed layout). Sign-off now
+  reads the synthesized netlist with the spare modules written in (``scripts/synth_with_spares.py``); with it
+  ``equiv`` passed on the placed layout and at sign-off, and ``rtl`` passed both times.
+* **Clock arrivals.** The tree stage's port-register balance read the mean arrival as -inf, since a spare flop
+  behind its tied-off gate has an arrival of -inf; the first start of run 26 was stopped at global route and the
+  tree stage run again with the fix (ac58c5a). The clock-tree figures count spare flops apart.
+* **ICGx8DC bank gates.** They drive a bank's 25 fF pin in 28.0 ps against ICGx5's 42.1 ps (SLVT views, SS), but
+  their enable needs 20 to 30 ps more setup. The bank enables, which follow ``rast_ready``, became the worst
+  endpoint of global route's repair (+0.1 ps against run 25's +3.6 ps at another endpoint), and the tree stage
+  inserted 2,498 hold cells for run 25's 2,726 (0.42 against 0.47 mW with run 25's activity). The gates went back
+  to ICGx5 (d907b60).
+* **Interface paths.** Before the swap the ``geo_`` inputs had 229.6 ps and the ``rast_`` outputs 78.1 ps of setup at
+  SS, and 77.8 ps after it with their 3,902 cells left in LVT. The swap gave 81,660 cells RVT (run 25: 85,681).
+
+Tree-stage studies
+------------------
+
+``runs/24-stage-power.tcl`` with run 25's sign-off activity, placement parasitics, at TT (the spare cells take the
+activity that the timer propagates, so their registers and logic read above what sign-off's gate-level activity
+gives them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - clock buffers
+     - clock gates
+     - hold cells
+     - standard cells
+   * - run 25
+     - 305, 3.19 mW
+     - 1,004, 6.82 mW
+     - 2,726, 0.47 mW
+     - 61.08 mW
+   * - run 26 (spare gates as leaf units, ICGx8DC bank gates)
+     - 335, 3.55 mW
+     - 1,086, 6.99 mW
+     - 2,498, 0.42 mW
+     - 61.84 mW
+   * - study on run 26's placement: spare gates on the nearest free regional buffer, ICGx8DC
+     - 300, 3.32 mW
+     - 1,086, 7.00 mW
+     - 2,550, 0.44 mW
+     - 61.63 mW
+
+The study left 31 port registers more than 25 ps from the mean at the tree stage, so release 4.0 hangs the gates on
+the taps instead; that arrangement was built first in release 4.0's run. Global route on the study's tree with
+ICGx5 bank gates (4 threads, outside ``make signoff``) repaired setup to +7.7 ps and inserted 170 hold buffers.
+
+Run 27
+------
+
+Run 27 was ``make signoff`` from a clean checkout of d907b60 (spare gates on free regional buffers, ICGx5 bank
+gates, interface cells in LVT, spare flops on the chains). It was stopped in detailed routing once run 26's
+sign-off had shown that such a layout fails ``constrained`` and ``record``.
+
+Metal-only ECO rehearsal
+------------------------
+
+``runs/29-trial/run.sh``'s steps up to the stage, on run 26's layout (its sign-off left out): the change writer
+found two loads of the shadow of ``CULL_MODE.BACK`` to move, ``make metal-eco`` put the inverter on
+``spare_x02y02_inv_0``, 2.2 um from its connections, and rerouted 4 nets (one of them beside a violation that the
+checker found after the first route) with no violation left, then wrote the variant's final report and GDS. The
+first attempt stood for more than ten minutes rebuilding every net's record once for each net, and was stopped;
+df33041 reads them once.
