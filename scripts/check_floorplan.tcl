@@ -332,7 +332,7 @@ if {[info exists ::env(PCU_CHECK_SCAN)] && $::env(PCU_CHECK_SCAN)} {
   if {$missing} {
     lappend faults "scan chains: $missing of $scan_flops scan flops are on no chain"
   }
-  puts "scan chains: $spare_flops spare flops on no chain
+  puts "scan chains: $spare_flops spare flops on no chain"
 } else {
   puts "scan chains: not checked, PCU_CHECK_SCAN is not set"
 }
