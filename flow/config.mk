@@ -102,9 +102,6 @@ export ECO_CLOCK_SLEW_PS = 60
 # ECO_POWER_MARGIN go back. Nothing is rerouted, so the margin holds at sign-off.
 export ECO_POWER_FLOORS = 200 150 110 80 60
 export ECO_POWER_MARGIN = 30
-# The cells of the geo_ input and rast_ output paths go back to LVT under this margin instead, so
-# that those paths keep at least 60 ps of setup at SS inside their budgets.
-export ECO_INTERFACE_MARGIN = 60
 # The logic cells on paths with less setup slack than ECO_VT_MARGIN at SS take their SLVT twins,
 # unless their hold slack is under ECO_VT_HOLD_FLOOR. Nothing is rerouted, so the margin is kept at
 # sign-off: the ECO's resizing needed 8 ps against its own estimates, which the extraction then

@@ -125,8 +125,7 @@ proc write_changed {count} {
 # The first round does this alone, since a later round would only try the twins that it took back.
 source $::eco_dir/eco_setup_vt.tcl
 if {$round == 1} {
-  set power_vt [power_to_rvt slow $::env(ECO_POWER_FLOORS) $::env(ECO_POWER_MARGIN) fast $::env(ECO_RVT_HOLD_MARGIN) \
-    $::env(ECO_INTERFACE_MARGIN)]
+  set power_vt [power_to_rvt slow $::env(ECO_POWER_FLOORS) $::env(ECO_POWER_MARGIN) fast $::env(ECO_RVT_HOLD_MARGIN)]
   puts "eco: [count_total $power_vt] cells with at least $::env(ECO_POWER_MARGIN) ps of setup slack left take their\
     RVT twins ([dict size $power_vt] masters)"
   read_sdc $::env(PCU_SDC)

@@ -112,10 +112,12 @@ proc cell_setup_slack {inst} {
 # The cells of the block's interface paths: from each geo_ input through its logic to the first
 # registers, and from the last registers through their logic to each rast_ output, registers
 # included. Their budgets are the cluster's estimate, and the eight copies of the block sit at
-# different distances from the rasterizer, so these cells take their RVT twins only while every path
-# through them keeps the interface margin (run 19: 103.4 ps on the worst rast_record output at SS,
-# against 30.0 ps after the swap of run 24, which treated them like any cell; run 26 left the 3,902
-# of them in LVT). Returns a dictionary of instance names.
+# different distances from the rasterizer, so these cells keep LVT and the paths keep the margin
+# that they had before any swap (run 19: 103.4 ps on the worst rast_record output at SS, against
+# 30.0 ps after the swap of run 24). In run 28 they took their twins while every path through them
+# kept 60 ps, and hold at FF fell to 0.9 ps after the swap (run 26, with them in LVT: 9.6 ps); the
+# repair's six new cells then brought a reroute that did not come clean in five attempts. Returns a
+# dictionary of instance names.
 proc interface_cells {} {
   set block [ord::get_db_block]
   set cells [dict create]
@@ -197,14 +199,14 @@ proc interface_slack {corner} {
 # until none is, and the twins of the registers that capture a hold path under the hold margin at
 # the hold corner. The cells of every clock's tree keep their threshold voltage. Returns the counts
 # by LVT master.
-proc power_to_rvt {corner floors margin hold_corner hold_margin {interface_margin 0}} {
+proc power_to_rvt {corner floors margin hold_corner hold_margin} {
   rvt_masters
   set db [ord::get_db]
   set block [ord::get_db_block]
   set interface [interface_cells]
   lassign [interface_slack $corner] from_geo to_rast
-  puts "eco_setup_vt: [dict size $interface] cells on the geo_ input and rast_ output paths take RVT only above\
-    $interface_margin ps; before the swap those paths have $from_geo and $to_rast ps of setup"
+  puts "eco_setup_vt: [dict size $interface] cells on the geo_ input and rast_ output paths keep LVT; before the\
+    swap those paths have $from_geo and $to_rast ps of setup"
 
   set tree {}
   foreach clock [all_clocks] {
@@ -220,7 +222,7 @@ proc power_to_rvt {corner floors margin hold_corner hold_margin {interface_margi
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       if {[$master isBlock] || [dict exists $tree [$inst getName]] || [$inst isDoNotTouch]} continue
-      if {[string match spare_* [$inst getName]]} continue
+      if {[string match spare_* [$inst getName]] || [dict exists $interface [string map {\\ {}} [$inst getName]]]} continue
       if {![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_R twin_name]} continue
       if {[string match ICG* [$master getName]]} continue
       set twin [$db findMaster $twin_name]
@@ -242,14 +244,13 @@ proc power_to_rvt {corner floors margin hold_corner hold_margin {interface_margi
     }
     read_sdc $::env(PCU_SDC)
 
-    # back off, setup; the interface cells at their own margin
+    # back off, setup
     set taken_back 0
     for {set round 0} {$round < 20} {incr round} {
       set back {}
       dict for {name cell} $pass {
         set slack [cell_setup_slack [lindex $cell 0]]
-        set floor [expr {[dict exists $interface $name] ? max($margin, $interface_margin) : $margin}]
-        if {$slack ne "" && $slack < $floor} {
+        if {$slack ne "" && $slack < $margin} {
           lappend back $name
         }
       }
