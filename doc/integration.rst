@@ -402,7 +402,8 @@ AHB access that needs the compute domain ends with ERROR.
 Scan
 ----
 
-Every flop except the synchronizers is a scan flop, on eight chains stitched by placement.
+Every flop except the synchronizers is a scan flop, and every scan flop but the spare modules' 160 stands on one
+of eight chains stitched by placement.
 
 .. list-table:: Scan chains, run 25
    :header-rows: 1
@@ -429,6 +430,66 @@ act directly. Both clocks run at 5 ns (200 MHz) with 75 ps of setup and 8 ps of 
 budget of 1.0 ns against a 5 ns period, and every output sees 5 fF. The ASAP7 scan flop has only an inverted output,
 so each chain inverts at every stage, and a bit comes out of any chain with an odd number of flops inverted, which
 is every chain in run 25. In functional use ``scan_en`` and ``scan_mode`` are held low and ``scan_out`` is undefined.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+Release 3.0 has no spare cells. From release 4.0 on, which is not cut yet, each copy carries 80 spare modules of 21
+cells, 1,680 spare cells in all, on an 8 by 10 grid of 23.1 um over the core. In run 26, the first layout with them
+and not a release, they take 211.1 um\ :sup:`2`, 1.52% of the standard-cell area, and every standard cell has a
+complete, free module within 25.5 um (x plus y, centre to centre; the specification's bound is 30 um). Every spare cell's name is ``spare_xCCyRR_KIND_N``, with the module's column and row on the grid. A module
+holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - master
+     - count
+   * - ``flop``
+     - SDFHx1 (scan flop, inverted output)
+     - 2
+   * - ``icg``
+     - ICGx1, which clocks the module's two flops
+     - 1
+   * - ``inv``, ``buf``
+     - INVx2, BUFx2
+     - 2 each
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - 2 each
+   * - ``and2``, ``aoi21``, ``oai21``, ``aoi22``, ``oai22``, ``ao22``, ``xor2``
+     - AND2x2, AOI21x1, OAI21x1, AOI22x1, OAI22x1, AO22x1 (the multiplexer, with an inverter on its select), XOR2x2
+     - 1 each
+   * - ``tielo``, ``tiehi``
+     - TIELOx1, TIEHIx1
+     - 2, 1
+
+Every input is tied low by the module's tie cells and every output is open, all in LVT. The spare flops are
+scan flops on no chain, clocked by their module's clock gate, whose clock comes from the nearest tap buffer of
+``clk``, whose enable is tied low and whose test enable is ``scan_en``. They cost no functional clock power beyond
+the gates' own clock pins and the taps' wire to them, and the chains are those of release 3.0. A metal-only ECO that
+uses a spare flop stitches it into a chain in the same change if it is to be tested by scan.
+
+A metal-only ECO on a taped-out copy is asked for with the change written against the release's netlist, as new
+cells of the kit's masters and the connections to make and break, one statement a line::
+
+    cell NAME MASTER         a new cell, made by the nearest free spare cell of MASTER
+    connect INST/PIN NET     the pin leaves its net and joins NET, created if the layout has none
+    disconnect INST/PIN      the pin leaves its net
+    enable NAME NET          a new flop's clock gate takes NET (or tiehi) as its enable
+
+with the RTL change that it makes. ``make metal-eco METAL_ECO_CHANGE=FILE METAL_ECO_RESULTS=<the release's
+results> METAL_ECO_VARIANT=<name>`` makes it on the release layout: each new cell takes the nearest free spare cell
+of its master within 30 um of the cells that it connects, its ties are cut, and only the changed nets are rerouted,
+with every other net held and the router's checker over the rerouted wiring. It moves, adds, removes and resizes no
+cell, and stops on a master with no free spare cell in reach. Sign-off then judges the result with ``[frozen]``
+keeping the base layers, the pins and the outline against the release layout, and with the RTL change resynthesised
+as the netlist for the equivalence check. For the top level only metal and via masks change; the outline, the pins
+and the abstract LEF stay as released, and the netlist, parasitics and timing views are written anew. A change that
+needs more cells of a kind than a module's reach holds, a new port or a new clock takes a base-layer release.
+The stage has made a change on run 26's layout (an inverter on a configuration bit's shadow, 4 nets rerouted with
+no violation left; ``runs/26-spare-cells.rst``); sign-off of such a result with ``[frozen]`` has not run yet.
 
 Supply
 ------

@@ -427,17 +427,21 @@ area. Every spare cell's name starts with ``spare_``, then its module's grid pla
      - the module's ties; the tie-high gives an ECO a constant 1
 
 A module is 21 cells in two rows, about 4.9 um wide. Its logic inputs alternate between its two tie-low cells,
-its flops' data inputs and its clock gate's enable take the first, and every output but the flops' stays open. The
-logic cells, the tie cells and the tie nets are dont_touch. The flops and the clock gate are not, since the chains
-and the clock tree reconnect their pins; the flow's own scripts leave them out by name. The clock gate hangs on the
-nearest regional buffer of the free ``clk``, one cell below it as a leaf gate is, and drives the module's two flops
-without a tree; as leaf units of their own, which the regions are built from, the 80 gates took 13 more free regions
-and 0.24 mW more in the tree's buffers at the tree stage (run 26). Its enable is tied low and its test enable is ``scan_en``, so the flops clock
-only in scan shift and cost no functional clock power beyond the gate's own clock pin and leaf wire. The flops
-are scan flops with their data tied low, stitched into the chains by placement like every other flop, so the
-chains' check, the scan shift simulation and the power figures count them. A flop used by an ECO takes its data from
-the new logic and its module's gate takes the new register's enable, or the tie-high for every cycle; the flop
-stays in its chain and so stays testable.
+its flops' data and scan inputs and its clock gate's enable take the first, and every output stays open. The logic
+cells, the tie cells and the tie nets are dont_touch. The flops and the clock gate are not, since the clock tree
+reconnects the gate's clock (odb refuses that on a dont_touch cell); the flow's own scripts leave them out by name.
+The clock gate hangs on the nearest tap buffer of ``clk`` once the heavy taps are split, and drives the module's two
+flops without a tree. Its enable is tied low and its test enable is ``scan_en``, so the flops cost no functional
+clock power beyond the gate's own clock pin and the tap's wire to it. As leaf units of their own the 80 gates took
+13 more free regions and 0.24 mW more in the tree's buffers at the tree stage, and on the nearest free regional
+buffer they left 31 port registers more than 25 ps from the mean (run 26 and its study).
+
+The spare flops are scan flops on no chain. Behind a gate whose enable is tied low, sign-off's timer gives them no
+clock in either mode, so in run 26, where the chains took them in, the 67 scan inputs and scan outputs that they
+fed were unconstrained; a flop clocked in functional mode instead would cost clock power against the goal. The
+chains' check counts them apart and fails on a chain that reaches one. A flop used by an ECO takes its data from the
+new logic, and its module's gate takes the new register's enable, or the tie-high for every cycle; to be tested by
+scan, the same ECO stitches it into a chain (its scan input from a chain link, the next flop's from its output).
 
 The grid has 8 columns and 10 rows, evenly over the core: a pitch of 23.1 um both ways. Each module stands at its
 grid point, or at the nearest place within 16 um (x plus y) that lies on rows (so off the macros and their
@@ -453,9 +457,8 @@ step writes lists every spare cell's master, place and orientation, and every la
 cell (resizing, detailed placement, the placement's timing repair, the clock tree and its repair, global and
 detailed routing with their repairs, filler insertion, each round of the routed ECO and its threshold-voltage swaps,
 and the final report) checks every spare cell against it, prints how many it found and left alone, and stops on any
-change. Sign-off's logic checks compare in functional mode, where a spare flop holds and feeds only the next flop's
-scan input. The equivalence check still leaves a register of the final netlist undecided that the synthesized
-netlist lacks, and 93 spare flops feed a design flop's scan input, so sign-off reads the synthesized netlist with
+change. Sign-off's logic checks compare in functional mode, where a spare flop holds and feeds nothing. The equivalence check still leaves a register of the final netlist undecided that the synthesized
+netlist lacks (in run 26, 93 spare flops that fed a design flop's scan input), so sign-off reads the synthesized netlist with
 the spare modules written in as placement made them (``scripts/synth_with_spares.py``, from the manifest). The
 comparison with the RTL rests on its random runs for the spare flops, as for any register that the RTL lacks.
 

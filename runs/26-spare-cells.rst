@@ -124,3 +124,29 @@ found two loads of the shadow of ``CULL_MODE.BACK`` to move, ``make metal-eco`` 
 checker found after the first route) with no violation left, then wrote the variant's final report and GDS. The
 first attempt stood for more than ten minutes rebuilding every net's record once for each net, and was stopped;
 df33041 reads them once.
+
+Run 28
+------
+
+Run 28 is ``make signoff`` from a clean checkout of 407b5bc, with the locked files beside it, on 8 threads: the
+spare flops on no chain, their gates on the taps, ICGx5 bank gates, and the interface cells in the power swap with a
+margin of 60 ps (d6c61e8). (A first start from 245d2b5 was stopped in synthesis when the floorplan check's missing
+quote showed in a study, and 407b5bc fixed it.)
+
+* Placement and the tree: 160 spare flops on no chain, the chains of release 3.0 (1,699 flops on each of chains 0 to
+  6, 581 on chain 7); the 80 spare gates on the nearest of 23 tap buffers; the tree stage left 4 port registers more
+  than 25 ps from the mean (run 25: 1, run 26: 15), at a mean of 331.7 ps (run 25: 326.7 ps).
+* Detailed routing: 0 violations, 47.9 min, 35.5 GB.
+* The ECO's power swap gave 85,315 cells RVT, and the interface paths kept 151.1 ps (``geo_`` inputs) and 68.2 ps
+  (``rast_`` outputs) of setup at SS. But hold at FF fell to -4.4 ps after the first floor and ended the swap at
+  +0.9 ps (run 26: +9.6 ps), where run 26's swap kept it near 9 ps throughout. The repair then inserted one slew
+  buffer and five hold buffers, and the 75 nets to reroute around those six cells did not come clean in five
+  attempts (the checker found 10, 4, 10 and 12 violations between rerouted and held nets, and one route ended with
+  3), so the first round stopped (``eco: violations or pins without access point left after five attempts``) and
+  the router's layout would have gone on without the swap. The run was stopped there, 2 h 7 min in.
+* The swap's log printed "floor 30 ps" for every pass, since the interface margin's back-off reused the loop's
+  variable; the passes themselves ran at their floors.
+
+57a5c6f puts the interface cells back in LVT, as in run 26. Why swapping them lowered hold at FF was not traced: the
+interface cells include the ``geo_`` inputs' first registers, whose hold paths start at inputs with no minimum
+delay, and the swap's hold back-off takes back only the registers that capture a path under 8 ps.

@@ -366,5 +366,18 @@ report was still at hand. Each power figure rests on the testbench and workload 
      - not measured
      - not measured
      - stopped once run 26's sign-off showed that its spare flops on the chains fail ``constrained`` and ``record``
+   * - 28
+     - 407b5bc from a clean checkout, with the locked files beside it (``make signoff``)
+     - routed ECO, first round stopped; the run was stopped there
+     - +23.8 ps (ECO's estimate on the router's extraction, after the swaps)
+     - 0
+     - +0.9 ps (ECO's estimate, FF, after the swaps)
+     - 0
+     - 0 (router); the ECO's reroute left 12 violations after five attempts
+     - not measured
+     - 859 + 571 (the repairs' counts)
+     - not measured
+     - not measured
+     - spare flops on no chain and spare gates on the taps (4 port registers outside 25 ps at the tree stage, run 25: 1); the interface cells' swap at 60 ps took hold at FF to 0.9 ps and its repair's reroute did not converge, so 57a5c6f put them back in LVT (``runs/26-spare-cells.rst``)
 
 From run 06 on, timing is signoff's or OpenROAD's with propagated clocks, as each row says.

@@ -1,4 +1,4 @@
-# Writes the metal-only ECO trial's change (runs/29-metal-eco-trial.rst) from a layout: the compute
+# Writes the metal-only ECO trial's change (see runs/26-spare-cells.rst, which records its rehearsal) from a layout: the compute
 # domain's shadow of CULL_MODE.BACK is seen inverted by the cull lanes, as the RTL patch beside this
 # script makes it. A new inverter takes the shadow flop's output, and every load of that output moves
 # to the inverter, but the flop's own next-state logic (its hold mux) and the next flop's scan input,

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The metal-only ECO trial (runs/29-metal-eco-trial.rst), in a clean clone of the release commit
+# The metal-only ECO trial (see runs/26-spare-cells.rst, which records its rehearsal), in a clean clone of the release commit
 # whose build folder holds nothing of the release: the RTL patch beside this script is applied and
 # synthesized, the change is written from the release layout and made with make metal-eco, and
 # sign-off judges the result against the release layout with [frozen].

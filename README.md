@@ -9,20 +9,23 @@ and it is hardened flat on ASAP7 at 1.125 GHz and placed eight times in the GPU.
 
 ![Routed layout of run 24, standard cells coloured by unit](doc/layout.png)
 
-**Status: release 3.0 (run 25) signs off at every target; its standard cells take 58.53 mW at full load.** Run 25
-is `make signoff` from a clean checkout of commit 7375028 with the locked files beside it: `SIGNOFF PASS pcu: 29
-passed` and `checks: 12 passed, 0 failed` in 2 h 15 min. `signoff run signoff/pcu.toml --release` on its layout
-ended `SIGNOFF PASS pcu: 29 passed`, and its figures equal those recorded in `runs/signoff.csv`. Its layout equals
-run 24's byte for byte but for the writers' dates (`runs/25-release-3.0.rst`), so run 24's record and excerpts
-describe it. `doc/integration.rst` gives release 3.0's hand-off views. The pending list is empty.
+**Status: release 3.0 (run 25) is the current release; release 4.0, with spare cells for metal-only ECOs, is not
+cut yet.** Run 25 is `make signoff` from a clean checkout of commit 7375028 with the locked files beside it: `SIGNOFF
+PASS pcu: 29 passed` and `checks: 12 passed, 0 failed` in 2 h 15 min, and `signoff run signoff/pcu.toml --release`
+on its layout passed (`runs/25-release-3.0.rst`). `doc/integration.rst` gives release 3.0's hand-off views. The
+pending list is empty.
 
-Since run 23 the standard cells take 10.7% less power at full load (65.56 to 58.53 mW at TT, by sign-off's clock,
-sequential and combinational power), with setup at SS at +21.3 ps (run 23: +16.9 ps) and hold at FF at +10.4 ps
-(run 23: +6.5 ps). The `clk` tree's leaf level keeps LVT, its leaf gates drive up to twenty registers (879 gates
-for 1,327), the tree stage repairs hold with delay cells (2,568 HB4xp67 for 5,762 BUFx2), and the routed ECO gives
-85,681 cells with ample setup slack their RVT twins, which reroutes nothing (`runs/24-power-recovery.rst`). The
-clock trees take 9.79 mW for 13.19 and the hold buffers, 2,912 for 6,156, 0.49 mW for 1.66; the memories' write
-data, the largest kind, took 1,266 buffers for 3,382.
+Since release 3.0 the layout carries 80 spare modules of 21 cells (1,680 cells, 211.1 um2 or 1.52% of the
+standard-cell area in run 26) on a 23.1 um grid, which every stage checks and leaves alone, and `make metal-eco`
+makes a logic change in them with only the changed nets rerouted (specification, Spare cells). Run 26, the first
+such layout, failed sign-off on four items, whose causes were changed (`runs/26-spare-cells.rst`): the spare flops
+now stand on no chain, their clock gates hang on the taps, and the record banks' gates stay ICGx5. Run 28, `make
+signoff` from a clean checkout of 407b5bc with those changes and the interface cells swapped at a 60 ps margin in
+place of run 26's LVT, was stopped when its routed ECO's first round stopped: hold at FF
+fell to 0.9 ps in the swap, and the reroute around the repair's six new cells did not come clean in five attempts.
+57a5c6f puts the interface cells back in LVT as in run 26. Release 4.0 needs one more `make signoff` from a clean
+checkout of the last commit, then `--release`, `--record` and the metal-only ECO trial on its layout
+(`runs/29-trial/`).
 
 ## Releases
 
@@ -92,10 +95,11 @@ The test command is
 It runs the reference model's unit tests, `signoff run signoff/pcu.toml --only lock,design,bench,coverage,mutants`
 (the bench's twelve runs, line and branch coverage over all of them, and the mutants), the flow through scan
 stitching and placement with timing repair, the floorplan and scan-chain check with its three bad-input cases (a
-moved pin, a broken chain, a grown die), `signoff run --early` on the placed database, and the routed ECO's wiring
-copy, route verdict and check reading, its swap of the clock tree to SLVT, and its setup, hold and power swaps by
-threshold voltage, on good and bad inputs (`make eco-copy-test`). It ends with a line
-`checks: N passed, N failed`.
+moved pin, a broken chain, a grown die), the spare modules' report on the placed layout with its bad input,
+`signoff run --early` on the placed database, the routed ECO's wiring copy, route verdict and check reading, its swap
+of the clock tree to SLVT, and its setup, hold and power swaps by threshold voltage, on good and bad inputs
+(`make eco-copy-test`), and the metal-only ECO on a small design with its bad changes (`make metal-eco-test`). It
+ends with a line `checks: N passed, N failed`.
 
 The whole sign-off is
 
@@ -126,7 +130,10 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog, OpenSTA, KLayout's
 | `make bench-check`, `make early-check` | signoff's bench checks, and its early checks on the placed database |
 | `make scan-sim`, `make four-state-sim`, `make figures` | the project's own checks on the final layout, and `*-test` for each bad-input case |
 | `make signoff` | everything above, then the full `signoff run` |
-| `make picture`, `make clock-picture` | the layout picture by unit for this page, and the clock tree by level for a run record |
+| `make spare-report`, `make spare-report-test` | the spare modules' count, kinds, area share and reach on the final layout (`SPARE_DB=` another), and the same report failing on a layout with one module's NAND2 removed |
+| `make metal-eco METAL_ECO_CHANGE=FILE` | a metal-only ECO on a routed results folder (`METAL_ECO_RESULTS=`, default the flow's): each new cell of the change on the nearest free spare cell of its master, only the changed nets rerouted with every other net held and checked, written as the flow variant `METAL_ECO_VARIANT` with its final report and GDS (`doc/integration.rst`, Spare cells and metal-only ECOs) |
+| `make metal-eco-test` | the metal-only ECO on a small routed design: a change that needs a NAND2 and a flop passes and leaves every other net's wiring as it was, applied again it changes nothing, and a change that needs a kind without a spare cell or that would resize a cell fails |
+| `make picture`, `make clock-picture` | the layout picture by unit for this page, with the spare modules, and the clock tree by level for a run record |
 | `make report-excerpts` | the power split by kind and by unit, idle power and the IR drop per rail with its map, from a sign-off folder |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
@@ -176,6 +183,14 @@ only when the check fails on it.
 
 ## Open items
 
+* Release 4.0 is not cut: no `make signoff` with the spare modules has passed yet. Run 26 failed on four items that
+  were changed, and run 28 stopped in the routed ECO (`runs/26-spare-cells.rst`). Its layout, the trial of a
+  metal-only ECO with `[frozen]` in sign-off (`runs/29-trial/run.sh`), the layout picture with the spare modules,
+  and `doc/integration.rst`'s views for 4.0 wait for that run. The picture above is still run 24's.
+* Why the power swap lowered hold at FF when the interface cells took part (run 28: 0.9 ps after the swap, run 26
+  with them in LVT: 9.6 ps) was not traced. Keeping them in LVT keeps the interface paths at 77.8 ps or more at SS
+  inside their budgets (run 26); `runs/26-interface-power.tcl` measures what it costs against giving them all RVT.
+
 * Hold at FF has 10.4 ps of margin in release 3.0 (run 23: 6.5 ps), since the ECO's RVT twins are slower at FF
   too. Flat timing of a block within its top level can read hold inside the block some picoseconds worse than the
   block alone. The tree stage still repairs hold to 12 ps, and at FF every buffered input of run 24 has 20.8 ps or
@@ -184,9 +199,22 @@ only when the check fails on it.
   routed 2,719 HB4xp67 without a violation, and sign-off's drc passed. Every other `*xp*` cell stays barred.
 * The memories' write data still take the most hold buffers (1,266 of run 24's 2,912, 0.18 of 0.49 mW; run 23:
   3,382 of 6,156): the memories want 13 ps of hold and their clock pins come after the registers that feed them
-  (294.6 against 291.3 ps on average at SS in run 24, 292.7 against 279.9 ps in run 23). Clocking the memories
-  earlier costs their inputs setup: in run 25 the write data have 118.2 ps or more at SS and the record banks'
-  chip enables 44.7 ps (`runs/25-memory-slack.tcl`), so about 13 ps earlier would fit, but it was not tried.
+  (294.6 against 291.3 ps on average at SS in run 24, 292.7 against 279.9 ps in run 23). In run 26 the record
+  banks' gates were ICGx8DC, which drive a bank's pin about 14 ps sooner at SS than ICGx5: the write data took
+  1,175 buffers for 1,266, 0.18 mW either way (`runs/24-hold-buffers.tcl` and `runs/24-hold-kinds.py` on run 26's
+  final layout), while the gate's enable needs 20 to 30 ps more setup and the bank enables, which follow
+  `rast_ready`, became global route's worst endpoint. The gates went back to ICGx5 (`runs/26-spare-cells.rst`).
+* The spare flops stand on no chain. Behind a clock gate whose enable is tied low, sign-off's timer gives them no
+  clock in either mode, so on the chains (run 26) the 67 scan inputs and scan outputs that they fed were
+  unconstrained, and clocking them in functional mode would cost clock power against the goal. A metal-only ECO
+  that uses a spare flop must stitch it into a chain in the same change if it is to be tested by scan; the stage
+  allows that, and no run has done it.
+* The spare modules' reach is bounded at 30 um (x plus y, centre to centre) in the specification, not the 25 um
+  first asked for: the cells beside the record banks' outer corners lie up to 25.5 um from a module in run 26.
+* The metal-only ECO stage has run on the small test design and on run 26's layout; its scratch
+  route's handling of a pin without access, of violations between two rerouted nets and of antenna repair has
+  not run there, and it adds no diode (ASAP7 has no antenna rules, and the stage's `check_antennas` report is not
+  judged).
 * 1,665 flops are clocked at least three cycles in four at full load while their output changes in fewer than one
   in forty (2.31 mW in run 23), 448 of them the scissor shadows, which hold through an enable multiplexer since
   commit 042e4f6. The RTL is frozen and was not changed for them.
