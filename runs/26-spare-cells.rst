@@ -123,7 +123,33 @@ found two loads of the shadow of ``CULL_MODE.BACK`` to move, ``make metal-eco`` 
 ``spare_x02y02_inv_0``, 2.2 um from its connections, and rerouted 4 nets (one of them beside a violation that the
 checker found after the first route) with no violation left, then wrote the variant's final report and GDS. The
 first attempt stood for more than ten minutes rebuilding every net's record once for each net, and was stopped;
-df33041 reads them once.
+df33041 reads them once. With it the stage took about 5.5 minutes (two routes of the scratch session, each with
+the checker's pass), and the variant's final report 3 min 38 s.
+
+``signoff run runs/29-trial/pcu-trial.toml --only frozen,equiv,rtl,structure`` on that result (the configuration
+with ``[vars] frozen_start``, which the first attempt lacked: ``SIGNOFF ERROR: -D frozen_start: [vars] has no
+such entry``), against run 26's ``6_final.odb`` and with the trial RTL's synthesis and the spare modules as
+``files.synth``: ``SIGNOFF PARTIAL pcu-trial: 4 passed``.
+
+::
+
+    PASS  frozen       3 of 3 items passed, 190 s
+    PASS  equiv        6 of 6 items passed, 193 s
+    PASS  rtl          7 of 7 items passed, 393 s
+            note: not a full proof: 65 of 40303 compare points rest on 20000 random cycles (u_snap.snap_slots[0],
+            spare_x00y03_flop_1, spare_x00y04_flop_0 and 62 more)
+
+So the change was metal only (base layers, pins and outline as run 26's), and the layout does what the patched RTL
+says. The functional checks (bench, gatesim), timing and the decks were not run on it: it is a rehearsal on a layout
+that is no release, and the trial proper waits for release 4.0's layout.
+
+Interface cells
+---------------
+
+``runs/26-interface-power.tcl`` on run 26's final layout, with its sign-off's activity and TT extraction: the 3,902
+interface cells are all LVT with an RVT twin, and giving them all their twins would take the standard cells from
+59.017 to 58.906 mW, so keeping them in LVT costs at most 0.110 mW. The study does not judge whether each twin would
+keep its paths' setup, so the figure is an upper bound.
 
 Run 28
 ------

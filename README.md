@@ -189,7 +189,8 @@ only when the check fails on it.
   and `doc/integration.rst`'s views for 4.0 wait for that run. The picture above is still run 24's.
 * Why the power swap lowered hold at FF when the interface cells took part (run 28: 0.9 ps after the swap, run 26
   with them in LVT: 9.6 ps) was not traced. Keeping them in LVT keeps the interface paths at 77.8 ps or more at SS
-  inside their budgets (run 26); `runs/26-interface-power.tcl` measures what it costs against giving them all RVT.
+  inside their budgets (run 26), for at most 0.110 mW against giving all 3,902 of them RVT
+  (`runs/26-interface-power.tcl` on run 26's layout).
 
 * Hold at FF has 10.4 ps of margin in release 3.0 (run 23: 6.5 ps), since the ECO's RVT twins are slower at FF
   too. Flat timing of a block within its top level can read hold inside the block some picoseconds worse than the
