@@ -488,8 +488,9 @@ keeping the base layers, the pins and the outline against the release layout, an
 as the netlist for the equivalence check. For the top level only metal and via masks change; the outline, the pins
 and the abstract LEF stay as released, and the netlist, parasitics and timing views are written anew. A change that
 needs more cells of a kind than a module's reach holds, a new port or a new clock takes a base-layer release.
-The stage has made a change on run 26's layout (an inverter on a configuration bit's shadow, 4 nets rerouted with
-no violation left; ``runs/26-spare-cells.rst``); sign-off of such a result with ``[frozen]`` has not run yet.
+The stage has made a change on run 26's layout, which is no release (an inverter on a configuration bit's shadow, 4
+nets rerouted with no violation left), and sign-off's frozen, equiv, rtl and structure checks passed on the result
+(``runs/26-spare-cells.rst``); the full trial waits for release 4.0's layout.
 
 Supply
 ------

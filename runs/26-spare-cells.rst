@@ -126,8 +126,8 @@ first attempt stood for more than ten minutes rebuilding every net's record once
 df33041 reads them once. With it the stage took about 5.5 minutes (two routes of the scratch session, each with
 the checker's pass), and the variant's final report 3 min 38 s.
 
-``signoff run runs/29-trial/pcu-trial.toml --only frozen,equiv,rtl,structure`` on that result (the configuration
-with ``[vars] frozen_start``, which the first attempt lacked: ``SIGNOFF ERROR: -D frozen_start: [vars] has no
+``signoff run .../pcu-trial.toml --only frozen,equiv,rtl,structure`` on that result (the trial configuration, then in
+``runs/26-trial/``, with ``[vars] frozen_start``, which the first attempt lacked: ``SIGNOFF ERROR: -D frozen_start: [vars] has no
 such entry``), against run 26's ``6_final.odb`` and with the trial RTL's synthesis and the spare modules as
 ``files.synth``: ``SIGNOFF PARTIAL pcu-trial: 4 passed``.
 
