@@ -212,6 +212,9 @@ only when the check fails on it.
   allows that, and no run has done it.
 * The spare modules' reach is bounded at 30 um (x plus y, centre to centre) in the specification, not the 25 um
   first asked for: the cells beside the record banks' outer corners lie up to 25.5 um from a module in run 26.
+* Two repeats that this work added are not shared yet (`duplicates --change`): the power swap's walks forward from
+  the `geo_` inputs and back from the `rast_` outputs (`interface_cells` in `flow/eco_setup_vt.tcl`), and the test
+  of a free spare cell in `flow/metal_eco.tcl` and `scripts/spare_report.tcl`.
 * The metal-only ECO stage has run on the small test design and on run 26's layout; its scratch
   route's handling of a pin without access, of violations between two rerouted nets and of antenna repair has
   not run there, and it adds no diode (ASAP7 has no antenna rules, and the stage's `check_antennas` report is not
