@@ -211,7 +211,7 @@ only when the check fails on it.
   that uses a spare flop must stitch it into a chain in the same change if it is to be tested by scan; the stage
   allows that, and no run has done it.
 * The spare modules' reach is bounded at 30 um (x plus y, centre to centre) in the specification, not the 25 um
-  first asked for: the cells beside the record banks' outer corners lie up to 25.5 um from a module in run 26.
+  aimed at first: the cells beside the record banks' outer corners lie up to 25.5 um from a module in run 26.
 * Two repeats that this work added are not shared yet (`duplicates --change`): the power swap's walks forward from
   the `geo_` inputs and back from the `rast_` outputs (`interface_cells` in `flow/eco_setup_vt.tcl`), and the test
   of a free spare cell in `flow/metal_eco.tcl` and `scripts/spare_report.tcl`.
