@@ -25,11 +25,26 @@ scan-sim: $(FINAL_NETLIST)
 	$(PYTHON) scripts/scan_shift_sim.py $(FINAL_NETLIST) --domains $(SCAN_DOMAINS) --simulator $(SCAN_SIMULATOR) \
 	  --build $(NETLIST_SIMS)/scan_shift
 
-# The hand-written pair of chains must pass, and the copy with chain 0 cut after its second flop must fail.
+# The hand-written pair of chains, with one spare module's flop on no chain, must pass and count that
+# flop apart; the copy with chain 0 cut after its second flop must fail, and so must the copy with one
+# more scan flop, not a spare one, on no chain.
 scan-sim-test:
 	@mkdir -p $(NETLIST_SIMS)
 	$(PYTHON) scripts/scan_shift_sim.py tests/cases/scan_pair.v --domains clk,hclk \
-	  --build $(NETLIST_SIMS)/scan_pair
+	  --build $(NETLIST_SIMS)/scan_pair > $(NETLIST_SIMS)/scan_pair.out 2>&1 \
+	  || { cat $(NETLIST_SIMS)/scan_pair.out; exit 1; }
+	@cat $(NETLIST_SIMS)/scan_pair.out
+	@grep -q "^scan flops: 6 on the chains (0 of them spare), 1 spare flops on no chain, 0 other" \
+	  $(NETLIST_SIMS)/scan_pair.out || { echo "scan_shift_sim did not count the spare flop apart"; exit 1; }
+	@if $(PYTHON) scripts/scan_shift_sim.py tests/cases/scan_pair_unchained.v --domains clk,hclk \
+	  --build $(NETLIST_SIMS)/scan_pair_unchained > $(NETLIST_SIMS)/scan_pair_unchained.out 2>&1; then \
+	  cat $(NETLIST_SIMS)/scan_pair_unchained.out; echo "scan_shift_sim passed a scan flop on no chain"; exit 1; \
+	elif ! grep -q "1 of 8 scan flops are on no chain and not spare, first u_core.stray_q" \
+	  $(NETLIST_SIMS)/scan_pair_unchained.out; then \
+	  cat $(NETLIST_SIMS)/scan_pair_unchained.out; echo "scan_shift_sim failed, but not on the stray flop"; exit 1; \
+	else \
+	  cat $(NETLIST_SIMS)/scan_pair_unchained.out; echo "scan_shift_sim failed on the stray flop, as it must"; \
+	fi
 	@if $(PYTHON) scripts/scan_shift_sim.py tests/cases/scan_pair_broken.v --domains clk,hclk \
 	  --build $(NETLIST_SIMS)/scan_pair_broken > $(NETLIST_SIMS)/scan_pair_broken.out 2>&1; then \
 	  cat $(NETLIST_SIMS)/scan_pair_broken.out; echo "scan_shift_sim passed a broken chain"; exit 1; \

@@ -54,6 +54,10 @@ def is_scan_flop(cell):
     return cell.kind.startswith("SDFH")
 
 
+def is_spare(name):
+    return name.lstrip("\\").startswith("spare_")
+
+
 def port_bit(netlist, port, index):
     return f"{port}[{index}]" if netlist.ports[port][1] else port
 
@@ -214,10 +218,17 @@ def structure(netlist, library, expected_domains, reset_synchronizers):
     if unreached:
         problems.append(f"{len(unreached)} scan outputs are reached by no chain: {'; '.join(unreached)}")
 
+    # The spare modules' flops (flow/spare_cells.tcl) stand on no chain until a metal-only ECO that
+    # uses one stitches it in; they are counted apart, and any other scan flop on no chain fails.
     unchained = sorted(set(scan_flops) - set(owner))
-    if unchained:
-        problems.append(f"{len(unchained)} of {len(scan_flops)} scan flops are on no chain, "
-                        f"first {', '.join(unchained[:3])}")
+    spares = [name for name in unchained if is_spare(name)]
+    others = [name for name in unchained if not is_spare(name)]
+    chained_spares = sum(1 for name in owner if is_spare(name))
+    print(f"scan flops: {len(owner)} on the chains ({chained_spares} of them spare), {len(spares)} spare flops "
+          f"on no chain, {len(others)} other scan flops on no chain")
+    if others:
+        problems.append(f"{len(others)} of {len(scan_flops)} scan flops are on no chain and not spare, "
+                        f"first {', '.join(others[:3])}")
     return chains, problems, scan_flops, synchronizers, domain_of
 
 
