@@ -32,6 +32,8 @@ module scan_pair (clk,
  wire net1;
  wire net2;
  wire net3;
+ wire spare_x00y00_tielo_net_0;
+ wire spare_x00y00_gated_clock;
  wire \u_core.gated_clk ;
  wire \u_fabric.u_flag_sync.meta_q ;
 
@@ -99,5 +101,14 @@ module scan_pair (clk,
     .Y(net3));
  BUFx2_ASAP7_75t_L output4 (.A(net3),
     .Y(data_out));
+ TIELOx1_ASAP7_75t_L spare_x00y00_tielo_0 (.L(spare_x00y00_tielo_net_0));
+ ICGx1_ASAP7_75t_L spare_x00y00_icg_0 (.ENA(spare_x00y00_tielo_net_0),
+    .GCLK(spare_x00y00_gated_clock),
+    .SE(scan_en),
+    .CLK(clk));
+ SDFHx1_ASAP7_75t_L spare_x00y00_flop_0 (.CLK(spare_x00y00_gated_clock),
+    .D(spare_x00y00_tielo_net_0),
+    .SE(scan_en),
+    .SI(spare_x00y00_tielo_net_0));
  TAPCELL_ASAP7_75t_L TAP_0 ();
 endmodule
