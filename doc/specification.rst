@@ -439,7 +439,8 @@ buffer they left 31 port registers more than 25 ps from the mean (run 26 and its
 The spare flops are scan flops on no chain. Behind a gate whose enable is tied low, sign-off's timer gives them no
 clock in either mode, so in run 26, where the chains took them in, the 67 scan inputs and scan outputs that they
 fed were unconstrained; a flop clocked in functional mode instead would cost clock power against the goal. The
-chains' check counts them apart and fails on a chain that reaches one. A flop used by an ECO takes its data from the
+chains' check counts them apart and fails on a chain that reaches one, and the scan shift simulation of the
+final netlist counts them apart as well and fails on any other scan flop on no chain. A flop used by an ECO takes its data from the
 new logic, and its module's gate takes the new register's enable, or the tie-high for every cycle; to be tested by
 scan, the same ECO stitches it into a chain (its scan input from a chain link, the next flop's from its output).
 

@@ -15,7 +15,8 @@ source $::eco_dir/eco_reroute.tcl
 # libraries
 # Clock-pin slew is judged at the typical corner, so the ECO loads it beside slow and fast.
 source $::env(PLATFORM_TCL)
-set corners {slow fast typical}
+set ::corners {slow fast typical}
+set corners $::corners
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {

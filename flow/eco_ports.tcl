@@ -1,9 +1,11 @@
 # Port registers against the mean clock arrival on the routed database
 #
 # After routing, a gated branch whose port registers are late as a whole is moved by its clock
-# gate: the gate's clock pin goes to the point of its parent tree whose arrival, with the new
-# wire at 0.4 ps/um, takes the branch's port registers nearest the mean. Then single registers
-# move between leaves of their own branch, as after the tree.
+# gate: the gate's clock pin goes to a point of its parent tree whose arrival, with the new wire at
+# 0.4 ps/um, brings the branch's latest port register near 30 ps above the mean, chosen by the hold
+# left on the paths that leave the branch (advance_port_gates), and a register whose paths out of
+# the branch still lack hold takes its RVT twin (slow_exit_registers). Then single registers move
+# between leaves of their own branch, as after the tree.
 
 source [file join [file dirname [info script]] clock_nets.tcl]
 source [file join [file dirname [info script]] port_registers.tcl]
@@ -35,7 +37,109 @@ proc earlier_points {input reach} {
   return $points
 }
 
-proc advance_port_gates {window reach} {
+# Worst hold slack at FF of the paths that leave a gate's registers for registers or ports that the
+# gate does not clock. Moving the gate earlier takes about its shift at FF off each of them. "" where
+# no such path is timed.
+proc register_exit_hold {cell gclk_name} {
+  set worst ""
+  foreach path [find_timing_paths -from $cell -path_delay min -corner fast -group_path_count 100 \
+                  -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    set same 0
+    if {![catch {get_cells -quiet -of_objects $endpoint} end_cell] && [llength $end_cell] == 1} {
+      foreach end_pin [get_pins -quiet -of_objects $end_cell] {
+        if {[get_property $end_pin name] eq "CLK" &&
+            [get_full_name [get_nets -quiet -of_objects $end_pin]] eq $gclk_name} {
+          set same 1
+        }
+      }
+    }
+    if {$same} continue
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack]} continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The registers that a gate clocks, as odb instances
+proc gate_registers {gate} {
+  set registers {}
+  foreach iterm [[[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+proc exit_hold {gate} {
+  set gclk_name [get_full_name [get_nets -of_objects [sta::find_pin "$gate/GCLK"]]]
+  set worst ""
+  foreach inst [gate_registers $gate] {
+    set slack [register_exit_hold [get_cells -of_objects [sta::find_pin "[$inst getName]/CLK"]] $gclk_name]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# A register of a moved branch whose paths out of the branch keep less than the hold margin at FF
+# takes its RVT twin, which has the LVT cell's outline and pins and a later clock-to-output, where
+# every path through it keeps the floor at SS afterwards. These are port registers, whose rast_
+# paths keep at least 60 ps at SS (flow/eco_setup_vt.tcl). Nothing moves and nothing is rerouted.
+# In run 28's layout the scan link from rast_record[447] to u_compact.bank_record[818] kept -0.25 ps
+# at FF after its gate's move, the only path under zero (a study on the routed layout).
+proc slow_exit_registers {gates margin floor} {
+  rvt_masters
+  set db [ord::get_db]
+  set swapped 0
+  foreach gate $gates {
+    set gclk_name [get_full_name [get_nets -of_objects [sta::find_pin "$gate/GCLK"]]]
+    foreach inst [gate_registers $gate] {
+      set cell [get_cells -of_objects [sta::find_pin "[$inst getName]/CLK"]]
+      set hold [register_exit_hold $cell $gclk_name]
+      if {$hold eq "" || $hold >= $margin} continue
+      set master [$inst getMaster]
+      if {![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_R twin_name]} continue
+      set twin [$db findMaster $twin_name]
+      if {$twin eq "NULL"} {
+        error "eco_ports: no master $twin_name for [$inst getName]"
+      }
+      $inst swapMaster $twin
+      read_sdc $::env(PCU_SDC)
+      set setup [cell_setup_slack $inst]
+      set after [register_exit_hold $cell $gclk_name]
+      if {($setup ne "" && $setup < $floor) || ($after ne "" && $after < $hold)} {
+        $inst swapMaster $master
+        read_sdc $::env(PCU_SDC)
+        puts [format "eco_ports: %s keeps %s, its RVT twin would leave %s ps of setup at SS and %s ps of hold at FF" \
+          [$inst getName] [$master getName] $setup $after]
+        continue
+      }
+      incr swapped
+      puts [format "eco_ports: %s takes %s, hold at FF on the paths that leave its branch %.1f -> %.1f ps,\
+        setup at SS %.1f ps" [$inst getName] $twin_name $hold $after $setup]
+    }
+  }
+  return $swapped
+}
+
+# A late branch moves by its gate, onto the point of its parent tree that takes its latest port
+# register nearest the target above the mean (30 ps), among the points that bring it inside the window.
+# Centring the branch on the mean instead took run 28's gate _145549__clone_3 about 60 ps earlier
+# at FF, and the scan link from its register rast_record[447] to u_compact.bank_record[818], which a
+# late branch clocks, from 13.7 to -46.8 ps of hold; the repair's six new buffers on that link then
+# brought a reroute of 80 nets that did not come clean in five attempts (a study on run 28's routed
+# layout). So each point is tried, nearest the target first, and the first that keeps every path
+# leaving the branch at least hold_margin at FF is taken. Where none does, the point with the most
+# hold left is taken, and the repair after it mends the rest.
+proc advance_port_gates {window reach {target 30.0} {hold_margin 5.0} {tries 40}} {
   set block [ord::get_db_block]
   set mean $::port_registers_mean
 
@@ -50,34 +154,85 @@ proc advance_port_gates {window reach} {
     dict lappend gates [[$driver getInst] getName] [expr {$arrival - $mean}]
   }
 
-  set moved {}
+  # Each try estimates the two nets from placement, and putting the pin back leaves them
+  # estimated, so the choices are made first, then the extraction is read again and the chosen
+  # moves are made on it.
+  set choices {}
   dict for {gate offsets} $gates {
     set latest [tcl::mathfunc::max {*}$offsets]
     set earliest [tcl::mathfunc::min {*}$offsets]
     if {$latest <= $window} continue
-    # the shift that centres the branch's port registers on the mean
-    set shift [expr {($latest + $earliest) / 2.0}]
     set clock_pin [[$block findInst $gate] findITerm CLK]
-    set wanted [expr {[pin_arrival "$gate/CLK"] - $shift}]
-    set chosen ""
-    set best ""
+    set input_arrival [pin_arrival "$gate/CLK"]
+    set wanted [expr {$input_arrival - ($latest - $target)}]
+    # points that bring the branch inside the window, its earliest register no further ahead of
+    # the mean than the window, nearest the target first
+    set points {}
     foreach point [earlier_points $clock_pin $reach] {
       lassign $point net arrival
-      set score [expr {abs($arrival - $wanted)}]
-      if {$best eq "" || $score < $best} {
-        set best $score
-        set chosen $net
-      }
+      set shift [expr {$input_arrival - $arrival}]
+      if {$latest - $shift > $window || $earliest - $shift < -$window} continue
+      lappend points [list $net $arrival [expr {abs($arrival - $wanted)}]]
     }
-    if {$chosen eq "" || $best >= abs($shift) - 5.0} {
-      puts [format "eco_ports: gate %s stays, port registers %.1f to %.1f ps from the mean" $gate $earliest $latest]
+    set points [lrange [lsort -real -index 2 $points] 0 [expr {$tries - 1}]]
+    if {![llength $points]} {
+      puts [format "eco_ports: gate %s stays, port registers %.1f to %.1f ps from the mean, no point in reach" \
+        $gate $earliest $latest]
       continue
     }
     set old [$clock_pin getNet]
-    $clock_pin connect $chosen
-    lappend moved [$old getName] [$chosen getName]
-    puts [format "eco_ports: gate %s onto %s, port registers %.1f to %.1f ps from the mean, %.1f ps off the wanted shift" \
-      $gate [$chosen getName] $earliest $latest $best]
+    set hold_before [exit_hold $gate]
+    set chosen ""
+    set chosen_hold ""
+    set tried 0
+    foreach point $points {
+      lassign $point net arrival
+      incr tried
+      $clock_pin connect $net
+      est::estimate_parasitic_net [get_nets [$old getName]]
+      est::estimate_parasitic_net [get_nets [$net getName]]
+      set hold [exit_hold $gate]
+      $clock_pin connect $old
+      if {$hold eq ""} {
+        set hold 1e9
+      }
+      puts [format "eco_ports: gate %s on %s would be %.1f ps earlier, hold at FF on the paths that leave it %.1f ps" \
+        $gate [$net getName] [expr {$input_arrival - $arrival}] $hold]
+      if {$chosen eq "" || $hold > $chosen_hold} {
+        set chosen $point
+        set chosen_hold $hold
+      }
+      if {$hold >= $hold_margin} {
+        set chosen $point
+        set chosen_hold $hold
+        break
+      }
+    }
+    lassign $chosen net arrival
+    lappend choices [list $gate $clock_pin $old $net [expr {$input_arrival - $arrival}] $earliest $latest \
+      $hold_before $chosen_hold $tried]
+  }
+
+  set moved {}
+  set ::port_gates_moved {}
+  if {[llength $choices]} {
+    foreach corner $::corners {
+      read_spef -corner $corner $::env(ECO_INPUT_SPEF)
+    }
+  }
+  foreach choice $choices {
+    lassign $choice gate clock_pin old net shift earliest latest hold_before chosen_hold tried
+    $clock_pin connect $net
+    lappend moved [$old getName] [$net getName]
+    lappend ::port_gates_moved $gate
+    puts [format "eco_ports: gate %s onto %s, port registers %.1f to %.1f ps from the mean, %.1f ps earlier;\
+      hold at FF on the paths that leave it %s ps before, %s ps after (%d points tried)" \
+      $gate [$net getName] $earliest $latest $shift \
+      [expr {$hold_before eq "" ? "-" : [format %.1f $hold_before]}] \
+      [expr {$chosen_hold >= 1e9 ? "-" : [format %.1f $chosen_hold]}] $tried]
+  }
+  foreach name [lsort -unique $moved] {
+    est::estimate_parasitic_net [get_nets $name]
   }
   return [lsort -unique $moved]
 }
@@ -178,6 +333,8 @@ set port_nets [advance_port_gates 40.0 [ord::microns_to_dbu 80.0]]
 foreach name $port_nets {
   est::estimate_parasitic_net [get_nets $name]
 }
+set slowed [slow_exit_registers $::port_gates_moved $::env(ECO_HOLD_MARGIN) 60.0]
+puts "eco_ports: [llength $::port_gates_moved] gates moved, $slowed of their registers take RVT twins for hold"
 rebalance_port_registers clk 30.0 [ord::microns_to_dbu 60.0] 10 0
 
 # late branches of clk

@@ -114,10 +114,9 @@ proc cell_setup_slack {inst} {
 # included. Their budgets are the cluster's estimate, and the eight copies of the block sit at
 # different distances from the rasterizer, so these cells keep LVT and the paths keep the margin
 # that they had before any swap (run 19: 103.4 ps on the worst rast_record output at SS, against
-# 30.0 ps after the swap of run 24). In run 28 they took their twins while every path through them
-# kept 60 ps, and hold at FF fell to 0.9 ps after the swap (run 26, with them in LVT: 9.6 ps); the
-# repair's six new cells then brought a reroute that did not come clean in five attempts. Returns a
-# dictionary of instance names.
+# 30.0 ps after the swap of run 24). Run 28's routed layout missed hold at FF by 4.2 ps before any
+# swap, with them in LVT as well (a study on that layout), so its 0.9 ps after the swap did not come
+# from them. Returns a dictionary of instance names.
 proc interface_cells {} {
   set block [ord::get_db_block]
   set cells [dict create]
