@@ -154,8 +154,27 @@ puts "eco: [count_total $hold_vt] logic cells on paths under $::env(ECO_RVT_HOLD
   ([dict size $hold_vt] masters: $hold_vt)"
 read_sdc $::env(PCU_SDC)
 
+# slew after the swaps (flow/eco_setup_vt.tcl)
+set slew_back [slew_take_back]
+puts "eco: $slew_back cells over a slew limit take their LVT cells back"
+
 report_misses before
-set before_places [cell_places]
+# A cell that only took its twin of another threshold voltage after this point (a port register's
+# RVT twin or a moved clock gate's SLVT twin, flow/eco_ports.tcl) keeps its outline, pins and place,
+# so its nets and neighbours are not rerouted for it: places are compared by footprint.
+proc footprint_place {inst} {
+  set place [cell_place $inst]
+  lset place 0 [regsub {_ASAP7_75t_(L|R|SL)$} [lindex $place 0] _ASAP7_75t]
+  return $place
+}
+proc footprint_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [footprint_place $inst]
+  }
+  return $places
+}
+set before_places [footprint_places]
 set before [net_records $before_places]
 
 remove_fillers
@@ -242,7 +261,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_places $name] &&
-      [dict get $before_places $name] eq [cell_place $inst]} {
+      [dict get $before_places $name] eq [footprint_place $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -257,7 +276,7 @@ check_placement
 
 # wires of changed nets
 set changed {}
-dict for {name record} [net_records [cell_places]] {
+dict for {name record} [net_records [footprint_places]] {
   if {![dict exists $before $name] || [dict get $before $name] ne $record} {
     lappend changed $name
   }
@@ -289,7 +308,7 @@ set spacing [ord::microns_to_dbu 0.1]
 set bins [binned_instances $bin]
 set near {}
 set boxes {}
-dict for {name place} [cell_places] {
+dict for {name place} [footprint_places] {
   if {[dict exists $before_places $name] && [dict get $before_places $name] eq $place} continue
   set box [[$block findInst $name] getBBox]
   lappend near {*}[insts_near $bins $bin $beside [$box xMin] [$box yMin] [$box xMax] [$box yMax]]

@@ -292,3 +292,57 @@ proc power_to_rvt {corner floors margin hold_corner hold_margin} {
   }
   return $counts
 }
+
+# Slew after the swaps
+# An RVT twin drives more weakly than its LVT cell. A pin over its slew limit would make
+# repair_design buffer it, and a new cell brings a reroute of the nets around it: in run 28's
+# layout the swaps left two slew misses, the repair put a buffer on them, and with the moved clock
+# gates 69 nets were rerouted, which did not come clean (the ECO of 55d9d57 resumed on that layout).
+# So the driver of each pin over its limit takes its LVT cell back where it is RVT, which only the
+# swaps above give (the flow before the ECO uses no RVT cell), and the timer is asked again.
+# Returns the number of cells taken back.
+proc slew_take_back {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set back 0
+  for {set round 0} {$round < 5} {incr round} {
+    if {[sta::max_slew_violation_count] == 0} {
+      break
+    }
+    with_output_to_variable report {report_check_types -max_slew -violators}
+    set drivers [dict create]
+    set pins 0
+    foreach line [split $report "\n"] {
+      if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+      incr pins
+      set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]]
+      if {$pin eq "" || $pin eq "NULL"} {
+        error "eco_setup_vt: no pin $name, which report_check_types lists over its slew limit"
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        set inst_name [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $driver]]]
+        dict set drivers $inst_name 1
+      }
+    }
+    if {$pins == 0} {
+      error "eco_setup_vt: the timer counts [sta::max_slew_violation_count] slew misses, and its report lists none"
+    }
+    set swapped 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [string match spare_* $name]} continue
+      if {![regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] _ASAP7_75t_L lvt_name]} continue
+      set lvt [$db findMaster $lvt_name]
+      if {$lvt eq "NULL"} continue
+      $inst swapMaster $lvt
+      incr swapped
+    }
+    puts "eco_setup_vt: $pins pins over their slew limit, $swapped of their drivers take their LVT cells back"
+    incr back $swapped
+    read_sdc $::env(PCU_SDC)
+    if {$swapped == 0} {
+      break
+    }
+  }
+  return $back
+}
