@@ -173,6 +173,33 @@ quote showed in a study, and 407b5bc fixed it.)
 * The swap's log printed "floor 30 ps" for every pass, since the interface margin's back-off reused the loop's
   variable; the passes themselves ran at their floors.
 
-57a5c6f puts the interface cells back in LVT, as in run 26. Why swapping them lowered hold at FF was not traced: the
-interface cells include the ``geo_`` inputs' first registers, whose hold paths start at inputs with no minimum
-delay, and the swap's hold back-off takes back only the registers that capture a path under 8 ps.
+57a5c6f puts the interface cells back in LVT, as in run 26. The cause was traced later (below): the interface
+cells' swap did not lower hold.
+
+Run 28's hold at FF, traced
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Studies in OpenROAD on run 28's routed layout (``5_3_route_unfixed.odb`` with the ECO's own extraction, scripts
+outside the repository, each read in full):
+
+* Before any swap, hold at FF was already -4.17 ps at ``u_record_store.u_record_bank0_hi/ce_in`` (from
+  ``rast_ready``), -4.16 ps at the scan input of ``rast_record[490]``, -1.96 ps at ``rast_record[944]`` and -1.67 ps
+  at a write-data pin of the same bank. That bank's clock pin arrives at 263.3 ps at FF, against 208.9 to 221.9 ps
+  for the other banks: its gate hangs on the stand-in pair BUFx4f, BUFx4f, BUFx12 of free region 4, whose first
+  buffer sits at the far end of tap ``clk_h1_4``'s net (64.6 ps from the tap's output to that buffer's output). Run
+  26, whose bank gates were ICGx8DC on region 5, clocked the same pin at 240.7 ps.
+* With the interface cells in LVT (the ECO of 14ba9ed, resumed on run 28's routed layout) the swap read the same
+  -4.4 ps after its first floor and the same +0.9 ps at its end, so the interface cells' swap had not lowered hold.
+* What then called the repair was the ECO's own move of the late port-register branches. Centring the branch of gate
+  ``_145549__clone_3`` on the mean moved its clock pin about 43 ps earlier at SS, and the scan link from
+  ``rast_record[447]`` to ``u_compact.bank_record[818]``, whose register a late branch of tap ``clk_h1_4`` clocks,
+  went from 13.7 ps to -46.8 ps of hold at FF. The repair put six buffers on that link, and the reroute around them
+  did not come clean, in run 28 and again in the resumed ECO of 14ba9ed (80 nets, stopped by hand after four
+  attempts).
+
+55d9d57 changes the move: a branch moves only as far as its latest port register near 30 ps above the mean, each
+point in reach is tried for the hold that it leaves on the paths out of the branch (the extraction is read again
+after the tries), and a register whose paths out still lack hold takes its RVT twin. On run 28's routed layout,
+without the power swap, the three gates moved 35.5, 20.3 and 19.8 ps, ``rast_record[447]`` took SDFHx1 RVT (its link
+-0.2 to +8.5 ps, 188.3 ps of setup left at SS), no port register stayed more than 30 ps from the mean, and the worst
+hold at FF was the bank enable's -1.28 ps from before the swap, which the swap had taken to +0.9 ps in both runs.

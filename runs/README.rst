@@ -378,6 +378,6 @@ report was still at hand. Each power figure rests on the testbench and workload 
      - 859 + 571 (the repairs' counts)
      - not measured
      - not measured
-     - spare flops on no chain and spare gates on the taps (4 port registers outside 25 ps at the tree stage, run 25: 1); the interface cells' swap at 60 ps took hold at FF to 0.9 ps and its repair's reroute did not converge, so 57a5c6f put them back in LVT (``runs/26-spare-cells.rst``)
+     - spare flops on no chain and spare gates on the taps (4 port registers outside 25 ps at the tree stage, run 25: 1); hold at FF ended the swap at 0.9 ps and the repair's reroute did not converge, so 57a5c6f put the interface cells back in LVT; traced later to the routed layout's own hold misses and the ECO's move of a port-register gate, not to the interface cells (``runs/26-spare-cells.rst``)
 
 From run 06 on, timing is signoff's or OpenROAD's with propagated clocks, as each row says.

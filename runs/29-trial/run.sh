@@ -14,7 +14,8 @@ release=$(realpath "$1")
 trial=build/trial
 mkdir -p $trial
 
-git apply runs/29-trial/rtl.patch
+# the patch once: a second start finds it applied
+git apply --reverse --check runs/29-trial/rtl.patch 2>/dev/null || git apply runs/29-trial/rtl.patch
 make --no-print-directory synth
 TRIAL_DB=$release/6_final.odb TRIAL_CHANGE=$trial/change.txt \
   openroad -no_init -no_splash -exit runs/29-trial/make_change.tcl > $trial/make_change.log 2>&1

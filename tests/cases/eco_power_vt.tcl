@@ -87,4 +87,15 @@ expect "masters after the swap" 1 {same [masters] {BUFx4f_ASAP7_75t_L DFFHQNx1_A
 expect "long path's slack after the swap" 1 {between [long_slack] 60.0 100.0}
 expect "second swap" 1 {same [power_to_rvt slow {150 50} 30.0 slow -1000.0] {}}
 
+# With a slew limit that every pin misses, each RVT driver of a pin over the limit takes its LVT
+# cell back: the second launch register and both short-path buffers; the second capture register
+# drives nothing and keeps RVT. Cells that are LVT already stay as they are.
+expect "no slew miss, nothing taken back" 1 {same [slew_take_back] 0}
+set handle [open $::env(PCU_SDC) a]
+puts $handle "set_max_transition 1 \[current_design\]"
+close $handle
+read_sdc $::env(PCU_SDC)
+expect "slew misses at RVT drivers" 1 {same [slew_take_back] 3}
+expect "masters after the slew take-back" 1 {same [masters] {BUFx4f_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L DFFHQNx1_ASAP7_75t_R}}
+
 cases_end
