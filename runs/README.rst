@@ -379,5 +379,96 @@ report was still at hand. Each power figure rests on the testbench and workload 
      - not measured
      - not measured
      - spare flops on no chain and spare gates on the taps (4 port registers outside 25 ps at the tree stage, run 25: 1); hold at FF ended the swap at 0.9 ps and the repair's reroute did not converge, so 57a5c6f put the interface cells back in LVT; traced later to the routed layout's own hold misses and the ECO's move of a port-register gate, not to the interface cells (``runs/26-spare-cells.rst``)
+   * - 28b
+     - run 28's clone taken to 14ba9ed and resumed at the ECO (``make signoff``)
+     - routed ECO, first round; stopped in its fourth reroute attempt
+     - +23.8 ps (ECO's estimate, after the swaps)
+     - 0
+     - +0.9 ps (ECO's estimate, FF, after the swaps)
+     - 0
+     - 0 (router); the ECO's reroute of 80 nets left violations
+     - not measured
+     - 859 + 571 (run 28's)
+     - not measured
+     - not measured
+     - with the interface cells in LVT the swap ended at the same +0.9 ps as in run 28; the port-gate move took a scan link to -46.8 ps, and six hold buffers brought the reroute (``runs/33-release-4.0.rst``)
+   * - 28c
+     - run 28's clone taken to 55d9d57 and resumed at the ECO
+     - routed ECO, first round; stopped in its second reroute attempt
+     - +23.8 ps (ECO's estimate)
+     - 0
+     - +3.8 ps (ECO's estimate, FF, after the gate moves)
+     - 0
+     - 0 (router); the check found 15 violations at 69 rerouted nets
+     - not measured
+     - 859 + 571 (run 28's)
+     - not measured
+     - not measured
+     - hold-aware gate moves: no hold buffer, but a slew buffer and two twin swaps counted as moved cells
+   * - 28d
+     - run 28's clone taken to 54aceae and resumed at the ECO
+     - routed ECO, second round; stopped in its second reroute attempt (memory beside run 33)
+     - +20.1 ps (second round, on the first round's extraction)
+     - 0
+     - -7.1 ps (second round, FF, extracted)
+     - 0
+     - 0 (router); first round clean (5 nets); second round's check found 15 violations at 60 nets
+     - not measured
+     - 859 + 571 (run 28's) + 4 in the ECO
+     - not measured
+     - not measured
+     - slew take-back and footprint comparison made the first round clean; the extraction read the moved gates' scan link 14 ps worse than their estimate
+   * - 30
+     - 67d73b2 from a clean checkout, with the locked files beside it (``make signoff``)
+     - stopped at the tree stage
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - stopped once the scan simulation failed on run 28's final netlist (160 spare flops on no chain); 3a724d4 and 14ba9ed count them apart
+   * - 31
+     - 14ba9ed from a clean checkout, with the locked files beside it
+     - stopped at the tree stage
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - stopped once run 28b showed the same ECO stop
+   * - 32
+     - 55d9d57 from a clean checkout, with the locked files beside it
+     - stopped in detailed routing
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - stopped once run 28c showed the slew buffer's reroute
+   * - 33
+     - 54aceae from a clean checkout, with the locked files beside it
+     - RUN33STAGE
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - RUN33NOTE
 
 From run 06 on, timing is signoff's or OpenROAD's with propagated clocks, as each row says.

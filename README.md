@@ -17,15 +17,14 @@ pending list is empty.
 
 Since release 3.0 the layout carries 80 spare modules of 21 cells (1,680 cells, 211.1 um2 or 1.52% of the
 standard-cell area in run 26) on a 23.1 um grid, which every stage checks and leaves alone, and `make metal-eco`
-makes a logic change in them with only the changed nets rerouted (specification, Spare cells). Run 26, the first
-such layout, failed sign-off on four items, whose causes were changed (`runs/26-spare-cells.rst`): the spare flops
-now stand on no chain, their clock gates hang on the taps, and the record banks' gates stay ICGx5. Run 28, `make
-signoff` from a clean checkout of 407b5bc with those changes and the interface cells swapped at a 60 ps margin in
-place of run 26's LVT, was stopped when its routed ECO's first round stopped: hold at FF
-fell to 0.9 ps in the swap, and the reroute around the repair's six new cells did not come clean in five attempts.
-57a5c6f puts the interface cells back in LVT as in run 26. Release 4.0 needs one more `make signoff` from a clean
-checkout of the last commit, then `--release`, `--record` and the metal-only ECO trial on its layout
-(`runs/29-trial/`).
+makes a logic change in them with only the changed nets rerouted (specification, Spare cells). No `make signoff`
+with them has passed yet, so release 4.0 is not cut. Run 26, the first such layout, failed sign-off on four items,
+whose causes were changed (`runs/26-spare-cells.rst`). Since then every run has stopped in, or been stopped at,
+the routed ECO (`runs/33-release-4.0.rst`): the routed layout misses hold at FF by up to 4.2 ps before the ECO, and
+the ECO's move of the late port-register gates, which the port windows need, takes hold off a scan link into a late
+branch. 55d9d57 and 54aceae make the first round clean on run 28's routed layout (5 nets rerouted, no cell added),
+but on its extraction the second round finds hold at FF at -7.1 ps and its reroute around four hold buffers does not
+come clean. The next change is listed under open items.
 
 ## Releases
 
@@ -97,8 +96,8 @@ It runs the reference model's unit tests, `signoff run signoff/pcu.toml --only l
 stitching and placement with timing repair, the floorplan and scan-chain check with its three bad-input cases (a
 moved pin, a broken chain, a grown die), the spare modules' report on the placed layout with its bad input,
 `signoff run --early` on the placed database, the routed ECO's wiring copy, route verdict and check reading, its swap
-of the clock tree to SLVT, and its setup, hold and power swaps by threshold voltage, on good and bad inputs
-(`make eco-copy-test`), and the metal-only ECO on a small design with its bad changes (`make metal-eco-test`). It
+of the clock tree to SLVT, and its setup, hold and power swaps by threshold voltage and the slew take-back after them, on good and bad
+inputs (`make eco-copy-test`), and the metal-only ECO on a small design with its bad changes (`make metal-eco-test`). It
 ends with a line `checks: N passed, N failed`.
 
 The whole sign-off is
@@ -124,7 +123,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog, OpenSTA, KLayout's
 | command | does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow, one stage at a time; a stage reruns when its inputs' content changes |
-| `make eco` | on the routed database, in up to three rounds: any LVT buffer or gate that has joined the `clk` tree above its leaf level given its SLVT twin; in the first round every LVT logic cell and register with ample setup slack at SS given its RVT twin, floor by floor, and taken back where its slack falls under 30 ps; the logic cells on paths under 16 ps of setup at SS given their SLVT twins and those on paths under 8 ps of hold at FF their RVT twins (same outline and pins, so nothing is rerouted), port-register gates moved towards the mean clock arrival, long clock leaves split, `repair_design`, setup repair 8 ps over zero and, where it misses, hold repair on extracted parasitics; then the changed nets and their neighbours rerouted in a scratch session with every other net held, copied back, and checked with the router's checker until no violation touches them; each later round reads the layout of the round before extracted again and repairs only what that extraction misses, and the rounds end at the first that changes nothing; every run starts again from a kept copy of the router's database |
+| `make eco` | on the routed database, in up to three rounds: any LVT buffer or gate that has joined the `clk` tree above its leaf level given its SLVT twin; in the first round every LVT logic cell and register with ample setup slack at SS given its RVT twin, floor by floor, and taken back where its slack falls under 30 ps; the logic cells on paths under 16 ps of setup at SS given their SLVT twins and those on paths under 8 ps of hold at FF their RVT twins (same outline and pins, so nothing is rerouted), the drivers of pins over a slew limit after the swaps given their LVT cells back, port-register gates moved towards the mean clock arrival (each to the point that leaves the most hold on the paths out of its branch, and a register of the branch whose paths out still lack hold given its RVT twin), long clock leaves split, `repair_design`, setup repair 8 ps over zero and, where it misses, hold repair on extracted parasitics; then the changed nets and their neighbours rerouted in a scratch session with every other net held, copied back, and checked with the router's checker until no violation touches them; each later round reads the layout of the round before extracted again and repairs only what that extraction misses, and the rounds end at the first that changes nothing; every run starts again from a kept copy of the router's database |
 | `make handoff` | the hand-off views in `build/handoff/`, listed below |
 | `make handoff-test`, `make handoff-test-bad` | the views timed at a top level against flat timing, and the same check failing on a model with one arc moved by 20 ps |
 | `make bench-check`, `make early-check` | signoff's bench checks, and its early checks on the placed database |
@@ -183,13 +182,24 @@ only when the check fails on it.
 
 ## Open items
 
-* Release 4.0 is not cut: no `make signoff` with the spare modules has passed yet. Run 26 failed on four items that
-  were changed, and run 28 stopped in the routed ECO (`runs/26-spare-cells.rst`). Its layout, the trial of a
-  metal-only ECO with `[frozen]` in sign-off (`runs/29-trial/run.sh`), the layout picture with the spare modules,
-  and `doc/integration.rst`'s views for 4.0 wait for that run. The picture above is still run 24's.
-* Why the power swap lowered hold at FF when the interface cells took part (run 28: 0.9 ps after the swap, run 26
-  with them in LVT: 9.6 ps) was not traced. Keeping them in LVT keeps the interface paths at 77.8 ps or more at SS
-  inside their budgets (run 26), for at most 0.110 mW against giving all 3,902 of them RVT
+* Release 4.0 is not cut: no `make signoff` with the spare modules has passed. Run 33, `make signoff` from a clean
+  checkout of 54aceae, is recorded in `runs/33-release-4.0.rst` as far as it ran. The trial of a metal-only ECO with
+  `[frozen]` in sign-off (`runs/29-trial/run.sh`), the layout picture with the spare modules, the record of the
+  sign-off figures and `doc/integration.rst`'s views for 4.0 wait for a passing run. The picture above is still run
+  24's.
+* The routed ECO's move of the late port-register gates (`flow/eco_ports.tcl`) is chosen on estimated parasitics of
+  the moved nets, and on run 28's layout the extraction read the scan link that it shortens 14 ps worse than that
+  estimate (+6.8 to -7.1 ps at FF); the move also loads a clock net in front of a record bank's gate (+3 ps at its
+  clock pin). The repair's hold buffers then bring reroutes of 60 to 80 nets, none of which came clean (runs 28, 28b,
+  28c, 28d). Not yet tried: moving those gates at the tree stage, where the tree stage's repair would buffer the
+  links and the router route them with everything else; at the tree stage these branches read about 28 ps over the
+  mean, after routing 47 to 62 ps.
+* Run 28's routed layout misses hold at FF before the ECO (-4.17 ps at `u_record_bank0_hi/ce_in`, whose gate hangs
+  behind the stand-in pair of free region 4 at the far end of tap `clk_h1_4`'s net, and -4.16 ps at a scan link).
+  The tree stage and global route repair hold to 12 ps on their estimates.
+* Run 28's 0.9 ps of hold at FF after the power swap did not come from the interface cells: with them in LVT the
+  swap ended at the same 0.9 ps on the same layout (run 28b). Keeping them in LVT keeps the interface paths at
+  77.8 ps or more at SS inside their budgets (run 26), for at most 0.110 mW against giving all 3,902 of them RVT
   (`runs/26-interface-power.tcl` on run 26's layout).
 
 * Hold at FF has 10.4 ps of margin in release 3.0 (run 23: 6.5 ps), since the ECO's RVT twins are slower at FF
@@ -207,9 +217,10 @@ only when the check fails on it.
   `rast_ready`, became global route's worst endpoint. The gates went back to ICGx5 (`runs/26-spare-cells.rst`).
 * The spare flops stand on no chain. Behind a clock gate whose enable is tied low, sign-off's timer gives them no
   clock in either mode, so on the chains (run 26) the 67 scan inputs and scan outputs that they fed were
-  unconstrained, and clocking them in functional mode would cost clock power against the goal. A metal-only ECO
-  that uses a spare flop must stitch it into a chain in the same change if it is to be tested by scan; the stage
-  allows that, and no run has done it.
+  unconstrained, and clocking them in functional mode would cost clock power against the goal. The chains' check
+  and the scan shift simulation count them apart (on run 28's final netlist: 160 spare flops on no chain, every
+  chain shifted). A metal-only ECO that uses a spare flop must stitch it into a chain in the same change if it is to
+  be tested by scan; the stage allows that, and no run has done it.
 * The spare modules' reach is bounded at 30 um (x plus y, centre to centre) in the specification, not the 25 um
   aimed at first: the cells beside the record banks' outer corners lie up to 25.5 um from a module in run 26.
 * Two repeats that this work added are not shared yet (`duplicates --change`): the power swap's walks forward from
