@@ -82,4 +82,13 @@ needs does not come clean. The candidates that this leaves for the next change:
   the branch, with a margin for the estimate of the moved nets;
 * a reroute that comes clean around a few new cells (the second rounds of runs 28b, 28c and 28d did not).
 
-RESULTS
+Run 33
+~~~~~~
+
+Run 33's routed layout is run 28's: detailed routing ended with 0 violations in 1 h 2 min (35.9 GB at the peak,
+with run 28d beside it for its first minutes), and its ECO printed run 28d's lines figure for figure (the swaps, the
+slew take-back, the three gate moves, ``rast_record[447]``'s twin, the clean first round of 5 nets). Its second round
+read hold at FF at -7.1 ps on the first round's extraction, put four hold buffers in, and rerouted 60, 74, 83 and 87
+nets in its first four attempts; the checker found 15, 12 and 5 violations at them in the first three. The run was
+stopped in the fourth attempt's check, 2 h 52 min in, so that the session could land; it reached neither the final
+report nor sign-off. Release 4.0 is not cut.

@@ -459,7 +459,7 @@ report was still at hand. Each power figure rests on the testbench and workload 
      - stopped once run 28c showed the slew buffer's reroute
    * - 33
      - 54aceae from a clean checkout, with the locked files beside it
-     - RUN33STAGE
+     - routed ECO, second round; stopped in its fourth reroute attempt
      - not measured
      - not measured
      - not measured
@@ -469,6 +469,6 @@ report was still at hand. Each power figure rests on the testbench and workload 
      - not measured
      - not measured
      - not measured
-     - RUN33NOTE
+     - the same routed layout and first round as run 28d (clean, 5 nets); the second round's reroute around four hold buffers left 15, 12 and 5 violations in its first three checks (``runs/33-release-4.0.rst``)
 
 From run 06 on, timing is signoff's or OpenROAD's with propagated clocks, as each row says.

@@ -24,7 +24,8 @@ the routed ECO (`runs/33-release-4.0.rst`): the routed layout misses hold at FF 
 the ECO's move of the late port-register gates, which the port windows need, takes hold off a scan link into a late
 branch. 55d9d57 and 54aceae make the first round clean on run 28's routed layout (5 nets rerouted, no cell added),
 but on its extraction the second round finds hold at FF at -7.1 ps and its reroute around four hold buffers does not
-come clean. The next change is listed under open items.
+come clean; run 33, `make signoff` from a clean checkout of 54aceae, did the same and was stopped there. The next
+change is listed under open items.
 
 ## Releases
 
@@ -183,7 +184,8 @@ only when the check fails on it.
 ## Open items
 
 * Release 4.0 is not cut: no `make signoff` with the spare modules has passed. Run 33, `make signoff` from a clean
-  checkout of 54aceae, is recorded in `runs/33-release-4.0.rst` as far as it ran. The trial of a metal-only ECO with
+  checkout of 54aceae, reached the same second ECO round as run 28d and was stopped in its reroute
+  (`runs/33-release-4.0.rst`). The trial of a metal-only ECO with
   `[frozen]` in sign-off (`runs/29-trial/run.sh`), the layout picture with the spare modules, the record of the
   sign-off figures and `doc/integration.rst`'s views for 4.0 wait for a passing run. The picture above is still run
   24's.
