@@ -239,6 +239,7 @@ module pcu #(
   logic [1:0]  snap_accept;
   logic        snap_drained;
   logic        vertex_present;
+  logic        gather_ready;
 
   pcu_snap u_snap (
     .clk           (clk),
@@ -260,6 +261,7 @@ module pcu #(
     .snap_older    (snap_older),
     .snap_accept   (snap_accept),
     .snap_drained  (snap_drained),
+    .release_ready (gather_ready),
     .present       (vertex_present),
     .wake          (vertex_wake)
   );
@@ -379,10 +381,13 @@ module pcu #(
   // Wake and idle
   // A held pair keeps the cull section awake while it waits for vertices, since the slot that it waits for
   // can fill at any edge. Descriptors that cannot be gathered (no configuration or no store credit) let it sleep.
+  // The same term keeps the vertex section awake for a vertex that waits for its slot (gather_ready), since a
+  // gather that can come may release that slot.
   logic descriptor_present;
 
   assign descriptor_present = prim_push | prim_pending;
-  assign cull_wake   = (descriptor_present & config_valid & (gather_limit != 2'd0))
+  assign gather_ready       = descriptor_present & config_valid & (gather_limit != 2'd0);
+  assign cull_wake   = gather_ready
                      | (|gather_valid) | (|lane_busy) | compact_busy;
   assign idle        = !vertex_present & !descriptor_present & !(|gather_valid) & !(|lane_busy)
                      & !compact_busy & store_idle;

@@ -1,9 +1,10 @@
 // Position buffer and gather.
 // Sixteen slots hold snapped vertices, slot n mod 16 for vertex n, and a full bit per slot says that the slot
-// holds a vertex that is still named. Snap writes only into an empty slot. The gather checks the pair from
-// dispatch against the full bits of the same edge, reads the gathered descriptors' vertices through the
-// crossbar into the lane input registers and clears the slots that they release, so a slot that one gather
-// releases is never seen full by the next one before its new vertex arrives.
+// holds a vertex that is still named. Snap writes into an empty slot, or into one that the gather of the same
+// edge releases. The gather checks the pair from dispatch against the full bits of the same edge, reads the
+// gathered descriptors' vertices through the crossbar into the lane input registers and clears the slots that
+// they release, so a slot that one gather releases is never seen full by the next one before its new vertex
+// arrives, and a vertex written at the release edge is seen by the next gather.
 
 module pcu_position_buffer (
   input  logic         clk,
@@ -36,6 +37,7 @@ module pcu_position_buffer (
   logic [15:0]  full_q;
 
   logic [1:0]   slot_free;
+  logic [1:0]   snap_released;
   logic [15:0]  write_enable;
   logic [15:0]  release_slot;
   logic [3:0]   slot_number [2][3];
@@ -48,9 +50,23 @@ module pcu_position_buffer (
   logic [137:0] gather_vertices_q [2];
   logic [30:0]  gather_desc_q [2];
 
-  // Snap writes, oldest first, each into an empty slot
-  assign slot_free[0] = !full_q[snap_slots[3:0]];
-  assign slot_free[1] = !full_q[snap_slots[7:4]];
+  // Snap writes, oldest first, each into an empty slot or one that this edge's gather releases. The slot
+  // comparisons run beside the gather decision, which only qualifies them.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      snap_released[p] = 1'b0;
+      for (int l = 0; l < 2; l++) begin
+        for (int k = 0; k < 3; k++) begin
+          if (gather_take[l] && release_mask[l][k] && slot_number[l][k] == snap_slots[4*p +: 4]) begin
+            snap_released[p] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  assign slot_free[0] = !full_q[snap_slots[3:0]] | (snap_released[0] & cull_tick);
+  assign slot_free[1] = !full_q[snap_slots[7:4]] | (snap_released[1] & cull_tick);
 
   always_comb begin
     if (snap_older) begin
@@ -125,7 +141,8 @@ module pcu_position_buffer (
   end
 
   // Full bits on the free clock
-  // A write needs an empty slot and a release a full one, so the two never meet in one slot.
+  // A write and a release meet in one slot only when the slot takes its next vertex at its release edge, and
+  // the write then sets the bit.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       full_q <= '0;

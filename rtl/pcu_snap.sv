@@ -28,6 +28,7 @@ module pcu_snap (
   output logic         snap_older,
   input  logic [1:0]   snap_accept,
   input  logic         snap_drained,
+  input  logic         release_ready,
 
   output logic         present,
   output logic         wake
@@ -267,14 +268,16 @@ module pcu_snap (
   assign snap_older    = stage_older_q;
 
   // Section wake
-  // A stage whose oldest vertex waits for its slot needs no edge while nothing behind it can move without one.
-  // The release that frees the slot raises wake again through the free-running full bits.
+  // A stage whose oldest vertex waits for its slot needs no edge while nothing behind it can move without one
+  // and no gather that could release the slot can come (release_ready: a descriptor present, the shadows valid
+  // and the store with credit). Otherwise the section stays awake, so that a vertex takes its slot at the
+  // slot's release edge. A release after a sleep raises wake again through the free-running full bits.
   assign present = in_valid[0] | (queue_level0 != 7'd0) | (queue_level1 != 7'd0) | (|read_valid_q)
                  | entry_any | (|stage_valid_q);
   assign stalled = (|stage_valid_q) & !(|snap_accept);
   assign stuck   = stalled & !in_valid[0] & (entry_any | !(|read_valid_q))
                  & ((queue_level0 == 7'd0) | read_valid_q[0])
                  & ((queue_level1 == 7'd0) | read_valid_q[1]);
-  assign wake    = present & !stuck;
+  assign wake    = present & (!stuck | release_ready);
 
 endmodule
