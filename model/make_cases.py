@@ -1045,6 +1045,18 @@ BUILDERS = {
     'reset_both': build_reset_both,
 }
 
+# Each case keeps the seed that it was first generated with, so adding a case moves no other stimulus.
+SEEDS = {
+    'ahb': 1000,
+    'backpressure': 1001,
+    'directed': 1002,
+    'latency': 1003,
+    'reset_both': 1004,
+    'reset_compute': 1005,
+    'reset_fabric': 1006,
+    'workload': 1007,
+}
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -1053,10 +1065,10 @@ def main():
     parser.add_argument('cases', nargs='*', default=sorted(BUILDERS))
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
-    for seed, name in enumerate(sorted(BUILDERS)):
+    for name in sorted(BUILDERS):
         if name not in arguments.cases:
             continue
-        case = Case(name, 1000 + seed)
+        case = Case(name, SEEDS[name])
         BUILDERS[name](case)
         case.finish()
         case.write(arguments.out)
