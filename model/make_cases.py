@@ -21,6 +21,8 @@ HELD = 2
 # beat flags
 ALIGN = 1
 RATE = 2
+PROBE = 4
+OUTSIDE = 8
 
 NO_DEPENDENCY = 0xFFFF
 
@@ -1034,6 +1036,96 @@ def build_reset_both(case):
         scissor_probe(segment, geometry, 3)
 
 
+# Slot reuse: a new vertex takes a slot that a descriptor released a beat or two before. The bench applies both
+# resets before each segment, so each one begins with empty slots and vertex 0.
+REUSE_GAP = 10
+REUSE_STREAM = 1200
+
+
+def ring_point(center, radius, number, step=0.3):
+    """vertex number on a circle, so that any three distinct vertices make a triangle with area"""
+    angle = step * number
+    return center[0] + radius * math.cos(angle), center[1] + radius * math.sin(angle)
+
+
+def reuse_latency(case, lead, early):
+    """a descriptor releases vertex 0 lead beats ahead of the probe's beat (0: both in one beat), and the probe
+    names vertex 16, the next one in slot 0; vertex 16 comes alone before the descriptors when early, else in
+    the probe's beat"""
+    rng = case.rng
+    config = Config()
+    config.cull_mode = 0
+    segment = case.segment()
+    segment.phase(config)
+    center = (rng.uniform(-2000, 2000), rng.uniform(-2000, 2000))
+    radius = rng.choice([6.0, 40.0, 300.0])
+    for n in range(16):
+        segment.vertex(*ring_point(center, radius, n))
+    for triangle in ((0, 1, 2), (3, 4, 5), (6, 7, 8), (9, 10, 11), (12, 13, 14), (15, 14, 13)):
+        segment.prim(triangle, facing=rng.choice(['front', 'back']))
+    segment.end_prim_beat()
+
+    segment.phase(config)
+    if early:
+        segment.vertex(*ring_point(center, radius, 16))
+    else:
+        segment.vertex(*ring_point(center, radius, 16), flags=ALIGN)
+    segment.end_vertex_beat()
+    probe_flags = PROBE | (0 if early else ALIGN) | (OUTSIDE if lead == 0 else 0)
+    segment.prim([0, 1, 2], facing=rng.choice(['front', 'back']), gap=REUSE_GAP)
+    if lead == 0:
+        segment.prim([16, 14, 15], facing=rng.choice(['front', 'back']), flags=probe_flags)
+    else:
+        segment.prim([5, 6, 7], facing=rng.choice(['front', 'back']))
+        for _ in range(2 * (lead - 1)):
+            segment.prim([5, 6, 7], facing=rng.choice(['front', 'back']))
+        segment.prim([16, 14, 15], facing=rng.choice(['front', 'back']), flags=probe_flags)
+        segment.end_prim_beat()
+
+    # everything but vertex 0 is released here
+    segment.phase(config)
+    for first in range(1, 16, 3):
+        segment.prim([first, first + 1, first + 2], facing='front')
+    segment.prim([16, 3, 9], facing='front')
+    segment.end_prim_beat()
+
+
+def reuse_stream(case, reach, flags):
+    """descriptor k names vertices k + reach, k + 7 and k and releases vertex k, with every other one culled;
+    reach 14 brings vertex k + 14 into the slot that descriptor k - 2 released, reach 15 the one that
+    descriptor k - 1 released"""
+    rng = case.rng
+    segment = case.segment()
+    segment.phase(Config())
+    center = (rng.uniform(-2000, 2000), rng.uniform(-2000, 2000))
+    radius = rng.choice([20.0, 100.0, 600.0])
+    # A triangle spans 14 of the 50 points round the circle, so it never wraps and keeps its area
+    step = 2 * math.pi / 50
+
+    for n in range(reach):
+        segment.vertex(*ring_point(center, radius, n, step))
+    for k in range(REUSE_STREAM):
+        segment.vertex(*ring_point(center, radius, k + reach, step))
+        segment.prim([k + reach, k + 7, k], facing='front' if k % 2 == 0 else 'back', scissor=rng.randrange(8),
+                     flags=flags)
+    segment.end_prim_beat()
+
+    live = list(range(REUSE_STREAM, REUSE_STREAM + reach))
+    while live:
+        triangle = live[:3]
+        live = live[3:]
+        triangle += [REUSE_STREAM, REUSE_STREAM + 1][:3 - len(triangle)]
+        segment.prim(triangle, facing='front')
+    segment.end_prim_beat()
+
+
+def build_slot_reuse(case):
+    for lead, early in ((2, True), (2, False), (1, True), (1, False), (0, True), (0, False)):
+        reuse_latency(case, lead, early)
+    reuse_stream(case, 14, RATE)
+    reuse_stream(case, 15, RATE | OUTSIDE)
+
+
 BUILDERS = {
     'workload': build_workload,
     'latency': build_latency,
@@ -1043,6 +1135,7 @@ BUILDERS = {
     'reset_compute': build_reset_compute,
     'reset_fabric': build_reset_fabric,
     'reset_both': build_reset_both,
+    'slot_reuse': build_slot_reuse,
 }
 
 # Each case keeps the seed that it was first generated with, so adding a case moves no other stimulus.
@@ -1055,6 +1148,7 @@ SEEDS = {
     'reset_compute': 1005,
     'reset_fabric': 1006,
     'workload': 1007,
+    'slot_reuse': 1008,
 }
 
 
