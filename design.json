@@ -67,7 +67,7 @@
       "+test=reset_both +seed=2",
       "+test=reset_both +seed=3",
       "+test=directed +seed=2",
-      "+test=reset_compute +seed=2"
+      "+test=slot_reuse"
     ]
   },
   "spec": "doc/specification.rst",

@@ -109,7 +109,8 @@ module pcu_tb;
 
   // vertex beat: data 127:0, mask 129:128, gap 143:136, phase 159:144, aligned 160
   // descriptor beat: data 61:0, mask 63:62, vertex beat needed 79:64, gap 87:80, phase 103:88, aligned 104,
-  // odd-beat rate window 105, tag of descriptor 0 127:112
+  // rate window 105, latency probe in its last descriptor 106, outside the promises 107, tag of descriptor 0
+  // 127:112
   // record: record 511:0, tag 527:512
   // segment: ten 32-bit fields (vertex beats, descriptor beats, records, counts, phases)
   // phase: flags 31:0, then the 18 RW registers in copy order
@@ -1857,6 +1858,151 @@ module pcu_tb;
     end
   endtask
 
+  // slot reuse
+
+  task automatic test_slot_reuse();
+    int judged = 0;
+    int streams = 0;
+    int over = 0;
+    int worst = -1;
+    string broken = "";
+
+    for (int s = 0; s < segment_count; s++) begin
+      int held;
+      int first_beat;
+      int last_beat;
+      int probe_beat;
+      int first_rate_beat;
+      int last_rate_beat;
+
+      // every segment starts from both resets and the copy
+      if (s > 0) begin
+        start_fabric_reset();
+        compute_reset_pulse();
+        wait_fabric_reset();
+        wait_copy();
+      end
+
+      // probe and rate window of the segment
+      first_beat = int'(field(segment_mem[s + 1], 2));
+      last_beat = int'(field(segment_mem[s + 1], 3)) - 1;
+      probe_beat = -1;
+      first_rate_beat = -1;
+      last_rate_beat = -1;
+      for (int b = first_beat; b <= last_beat; b++) begin
+        if (prim_mem[b][106]) probe_beat = b;
+        if (prim_mem[b][105]) begin
+          if (first_rate_beat < 0) first_rate_beat = b;
+          last_rate_beat = b;
+        end
+      end
+
+      latency_tracking = 1'b0;
+      latency_max = -1;
+      latency_count = 0;
+      if (probe_beat >= 0) begin
+        latency_tag_first = int'(prim_mem[probe_beat][127:112]) + beat_descriptors(prim_mem[probe_beat][63:62]) - 1;
+        latency_tag_last = latency_tag_first;
+        latency_tracking = 1'b1;
+      end
+
+      // The window runs from the first offer of the stream's first beat to the edge that takes its last. The
+      // descriptor queue covers the start-up, when the slots fill for the first time, so no cycle in it may
+      // pass without a taken beat. The beats that release the last vertices follow it and are not counted.
+      // A stream outside the promise gathers slower than the port takes beats, so we measure only its second
+      // half, once the descriptor queue has filled and the port runs at the gather rate.
+      if (first_rate_beat >= 0 && prim_mem[first_rate_beat][107]) begin
+        first_rate_beat = (first_rate_beat + last_rate_beat + 1) / 2;
+      end
+      window_first = first_rate_beat;
+      window_last = last_rate_beat;
+      window_started = 1'b0;
+      window_done = 1'b0;
+      window_cycles = 0;
+      window_descriptors = 0;
+      window_beats = 0;
+      window_valid_low = 0;
+      window_stalls = 0;
+
+      start_segment(s);
+      run_phases(held);
+      finish_segment();
+
+      // latency of the probe
+      if (probe_beat >= 0) begin
+        int lead;
+        string release_place;
+        string vertex_place;
+        lead = 0;
+        for (int b = first_beat; b < probe_beat; b++) begin
+          if (prim_mem[b][103:88] == prim_mem[probe_beat][103:88]) lead++;
+        end
+        if (lead == 0) begin
+          release_place = "release and probe in one beat";
+        end else if (lead == 1) begin
+          release_place = "release 1 beat ahead of the probe";
+        end else begin
+          release_place = $sformatf("release %0d beats ahead of the probe", lead);
+        end
+        if (prim_mem[probe_beat][104]) begin
+          vertex_place = "new vertex in the probe's beat";
+        end else begin
+          vertex_place = "new vertex sent early";
+        end
+        if (latency_count == 0) begin
+          fail($sformatf("slot reuse, %s, %s: the probe's record was never offered", release_place, vertex_place));
+        end
+        if (prim_mem[probe_beat][107]) begin
+          note($sformatf("slot reuse, %s, %s (outside the promise): latency %0d edges", release_place, vertex_place,
+                         latency_max));
+        end else begin
+          note($sformatf("slot reuse, %s, %s: latency %0d edges, limit %0d", release_place, vertex_place,
+                         latency_max, LATENCY_LIMIT));
+          judged++;
+          if (latency_max > LATENCY_LIMIT) over++;
+          if (latency_max > worst) worst = latency_max;
+        end
+      end
+
+      // rate of the stream
+      // A cycle in which the descriptor beat is held back counts against the rate too: the producer may not
+      // offer a beat before its newest vertex is taken, and here it is the vertex port that stalls.
+      if (first_rate_beat >= 0) begin
+        real rate;
+        string stream;
+        if (!window_done) begin
+          fail($sformatf("slot reuse, segment %0d: the rate window was not measured", s));
+        end
+        rate = real'(window_descriptors) / real'(window_cycles);
+        if (prim_mem[first_rate_beat][107]) begin
+          stream = "stream with each slot named again by the descriptor after its release (outside the promise)";
+        end else begin
+          stream = "stream with each slot named again two descriptors after its release";
+        end
+        note($sformatf("slot reuse, %s: %0d descriptor beats, %0d descriptors in %0d cycles (%0.3f per cycle), %s",
+                       stream, window_beats, window_descriptors, window_cycles, rate,
+                       $sformatf("valid low in %0d, stalled in %0d", window_valid_low, window_stalls)));
+        if (!prim_mem[first_rate_beat][107]) streams++;
+        if (!prim_mem[first_rate_beat][107] && window_beats != window_cycles) begin
+          broken = $sformatf(", stream at %0.3f descriptors per cycle (2 expected)", rate);
+        end
+      end
+    end
+    window_first = -1;
+    latency_tracking = 1'b0;
+
+    if (judged == 0 || streams == 0) begin
+      fail("slot reuse: the case holds no judged latency probe or no judged stream");
+    end
+    if (over > 0) begin
+      broken = $sformatf(", latency over %0d edges in %0d of %0d cases (at most %0d)%s", LATENCY_LIMIT, over, judged,
+                         worst, broken);
+    end
+    if (broken != "") begin
+      fail($sformatf("slot reuse%s", broken));
+    end
+  endtask
+
   // main
 
   initial begin : main
@@ -1881,6 +2027,7 @@ module pcu_tb;
       "reset_compute": test_reset_compute();
       "reset_fabric": test_reset_fabric();
       "reset_both": test_reset_both();
+      "slot_reuse": test_slot_reuse();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(40);
