@@ -952,6 +952,15 @@ module pcu_tb;
 
   task automatic load_case(input string name);
     int phases;
+
+    // $readmemh leaves the words past the end of a file as they were, so a second case in the same run would
+    // find the first one's tail. Clear every memory first.
+    foreach (vertex_mem[i]) vertex_mem[i] = 'x;
+    foreach (prim_mem[i]) prim_mem[i] = 'x;
+    foreach (record_mem[i]) record_mem[i] = 'x;
+    foreach (segment_mem[i]) segment_mem[i] = 'x;
+    foreach (phase_mem[i]) phase_mem[i] = 'x;
+
     $readmemh($sformatf("tests/cases/%s_vertex.hex", name), vertex_mem);
     $readmemh($sformatf("tests/cases/%s_prim.hex", name), prim_mem);
     $readmemh($sformatf("tests/cases/%s_record.hex", name), record_mem);
@@ -2003,22 +2012,15 @@ module pcu_tb;
     end
   endtask
 
-  // main
+  // run sequence
 
-  initial begin : main
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
+  task automatic seed_random();
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
     void'(rnd());
-    note($sformatf("test %s seed %0d clk period %0.4f ns", test_name, seed, period_ns));
-    load_case(test_name);
-    mirror_reset();
-    power_on_reset();
-    case (test_name)
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "directed": test_directed();
@@ -2028,14 +2030,118 @@ module pcu_tb;
       "reset_fabric": test_reset_fabric();
       "reset_both": test_reset_both();
       "slot_reuse": test_slot_reuse();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // late records and AHB accesses left over
+  task automatic finish_test();
     wait_clk(40);
     if (ahb_queue.size() != 0 || ahb_finished != ahb_issued) begin
       fail("AHB accesses left over at the end");
     end
     note($sformatf("%0d records checked, %0d descriptor beats and %0d vertex beats taken", records_taken,
                    prim_beats_taken, vertex_beats_taken));
+  endtask
+
+  // The tests assume the state of a fresh run, so a second test gets every stream, record, window and
+  // latency variable back at its start value before both resets and the copy.
+  task automatic restart_run();
+    // streams
+    streams_on = 1'b0;
+    vertex_next = 0;
+    vertex_end = 0;
+    prim_next = 0;
+    prim_end = 0;
+    phase_open = 0;
+    vertex_wait = 0;
+    prim_wait = 0;
+    vertex_extra_gap = 0;
+    prim_extra_gap = 0;
+    random_gaps = 1'b0;
+    garbage_data = 1'b1;
+    vertex_beats_taken = 0;
+    prim_beats_taken = 0;
+    descriptors_taken = 0;
+    foreach (take_edge[i]) take_edge[i] = 0;
+
+    // records
+    record_next = 0;
+    record_end = 0;
+    records_taken = 0;
+    current_segment = -1;
+
+    // rast_ready pattern
+    ready_mode = READY_HIGH;
+    ready_percent = 50;
+    ready_burst = 0;
+    ready_vary = 1'b0;
+
+    // throughput window
+    window_first = -1;
+    window_last = -1;
+    window_started = 1'b0;
+    window_done = 1'b0;
+    window_cycles = 0;
+    window_descriptors = 0;
+    window_beats = 0;
+    window_valid_low = 0;
+    window_stalls = 0;
+    window_from_ns = 0.0;
+    window_to_ns = 0.0;
+
+    // latency
+    latency_max = -1;
+    latency_count = 0;
+    latency_tracking = 1'b0;
+    latency_tag_first = 0;
+    latency_tag_last = MAX_DESCRIPTORS - 1;
+    latency_from_edge = 0;
+
+    // drain
+    drain_active = 1'b0;
+    drain_edges = 0;
+
+    seed_random();
+
+    // both resets and the copy
+    start_fabric_reset();
+    compute_reset_pulse();
+    wait_fabric_reset();
+    wait_copy();
+  endtask
+
+  // main
+
+  initial begin : main
+    string second_test;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($value$plusargs("then=%s", second_test));
+    seed_random();
+    note($sformatf("test %s seed %0d clk period %0.4f ns", test_name, seed, period_ns));
+    if (second_test != "" && second_test != "slot_reuse") begin
+      fail($sformatf("then=%s: only slot_reuse can follow the run's test", second_test));
+    end
+    load_case(test_name);
+    mirror_reset();
+    power_on_reset();
+    run_test(test_name);
+    finish_test();
+
+    // second test
+    if (second_test != "") begin
+      note($sformatf("then test %s", second_test));
+      restart_run();
+      load_case(second_test);
+      run_test(second_test);
+      finish_test();
+    end
+
     if (failed) begin
       forever #1000.0;
     end
