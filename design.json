@@ -57,7 +57,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +then=slot_reuse",
       "+test=directed",
       "+test=backpressure",
       "+test=ahb",
@@ -67,7 +67,7 @@
       "+test=reset_both +seed=2",
       "+test=reset_both +seed=3",
       "+test=directed +seed=2",
-      "+test=slot_reuse"
+      "+test=reset_compute +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
