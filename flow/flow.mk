@@ -42,7 +42,7 @@ PLACE_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl supply_check.tcl scan
   spare_cells.tcl spare_check.tcl) \
   $(PCU_ROOT)/scripts/check_floorplan.tcl
 CTS_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl clock_tree.tcl post_cts.tcl clock_nets.tcl port_registers.tcl \
-  scan_reorder.tcl eco_vt.tcl spare_cells.tcl)
+  free_region_bypass.tcl scan_reorder.tcl eco_vt.tcl spare_cells.tcl)
 ROUTE_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl global_route.tcl spare_cells.tcl spare_check.tcl)
 ECO_INPUTS := $(addprefix $(PCU_ROOT)/flow/,layer_rc.tcl eco_extract.tcl eco.tcl eco_route.tcl eco_check.tcl eco_wires.tcl \
   eco_ports.tcl eco_vt.tcl eco_setup_vt.tcl spare_cells.tcl \

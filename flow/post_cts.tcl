@@ -19,6 +19,15 @@ read_sdc $::env(PCU_SDC)
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] port_registers.tcl]
+source [file join [file dirname [info script]] free_region_bypass.tcl]
+
+# late free regions
+rebalance_port_registers clk 25.0 [ord::microns_to_dbu 60.0] 10 0
+if {[bypass_late_free_regions 10.0]} {
+  estimate_parasitics -placement
+}
+
+# single port registers
 # In run 19 two registers moved onto a free group of ten, whose leaf then drove twelve.
 rebalance_port_registers clk 25.0 [ord::microns_to_dbu 60.0] 10
 estimate_parasitics -placement
