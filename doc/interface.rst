@@ -26,7 +26,9 @@ Clocks and resets
      - in
      - fabric reset, active low, synchronous to ``hclk``
 
-Both clocks run during every reset. The two resets are independent and may be asserted alone or together.
+Each clock may run at its rated frequency or slower, in any ratio to the other, ``clk`` slower than ``hclk``
+included. Both clocks run during every reset. The two resets are independent and may be asserted alone or
+together. The minimum lengths below hold over that whole range.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -35,14 +37,14 @@ Both clocks run during every reset. The two resets are independent and may be as
      - minimum low time
      - why
    * - ``rst_n``
-     - 16 ns (18 ``clk`` cycles, 6 ``hclk`` cycles)
+     - the longest of 16 ns, 18 ``clk`` cycles and 6 ``hclk`` cycles
      - two edges through the synchronizer, one edge with every clock gate forced open, and the fabric side must
        see the compute reset through its own two-flop synchronizer before it ends, so that a handshake in flight
        is cut cleanly
    * - ``hresetn``
-     - 4 ``hclk`` cycles (10 ns)
-     - the compute side must see the fabric reset through its two-flop synchronizer (3 ``clk`` cycles) and the
-       fabric clock gates are forced open during it
+     - the longest of 4 ``hclk`` cycles and 3 ``clk`` cycles
+     - the compute side must see the fabric reset through its two-flop synchronizer (3 ``clk`` cycles, which
+       4 ``hclk`` cycles no longer cover once ``clk`` is slow) and the fabric clock gates are forced open during it
 
 What each reset does:
 
@@ -56,8 +58,8 @@ What each reset does:
        position buffer, lanes, record store and output registers are emptied, the vertex counter and record counter
        return to 0, the counters ``PRIM_COUNT`` and ``SURVIVOR_COUNT`` clear, and the compute copies of the
        configuration (the shadows) take their reset values and are marked invalid. ``geo_vtx_ready``,
-       ``geo_prim_ready`` and ``rast_valid`` are low from the first ``clk`` edge after ``rst_n`` falls until the
-       configuration has been copied again. The fabric registers keep their values.
+       ``geo_prim_ready`` and ``rast_valid`` are low from the second ``clk`` edge after ``rst_n`` falls (at the first
+       they may still be high) until the configuration has been copied again. The fabric registers keep their values.
    * - ``hresetn`` low
      - Every fabric register takes its reset value and the AHB slave is idle (``ahb_hreadyout`` high, ``ahb_hresp``
        low). The compute side sees the fabric reset through a synchronizer and then marks its shadows invalid:
@@ -67,7 +69,9 @@ What each reset does:
    * - either reset ends
      - Once both domains are out of reset, the fabric side copies the whole configuration (18 registers) into the
        shadows, one register per handshake. When the last one has arrived, the shadows are valid, dispatch resumes
-       and the geometry ready outputs may rise. With no traffic this takes about 350 ``clk`` cycles (about 7 ``hclk`` cycles per register).
+       and the geometry ready outputs may rise. At the rated clocks and with no traffic, the copy takes up to 358 ``clk`` cycles from the end of the later
+       reset to the rise of the geometry ready outputs (345 to 358 in simulation), about 7 ``hclk`` cycles per
+       register.
 
 No port accepts a transfer while the logic behind it is in reset: the geometry ready outputs are low, no record
 is offered, and an AHB access that needs the compute domain while it is in reset ends with ERROR.
@@ -116,7 +120,8 @@ Geometry input (west edge)
      - descriptor 0 in bits 30:0, descriptor 1 in bits 61:31
 
 A beat is taken at a rising ``clk`` edge where valid and ready are both high. Ready never depends on valid in
-the same cycle. A beat with mask ``00`` or ``10`` carries nothing and is taken and dropped. Within a beat,
+the same cycle. Valid, mask and data may change in any cycle whose beat is not taken. A beat with mask ``00`` or ``10`` carries
+nothing and is taken and dropped. Within a beat,
 vertex 0 is older than vertex 1, and descriptor 0 is older than descriptor 1. Vertices are numbered from 0 after
 each compute reset, in arrival order. Descriptors are kept in arrival order, and that order is the primitive order.
 
@@ -326,20 +331,28 @@ always older than slot 1. ``rast_ready`` may be high when nothing is offered. A 
 loads a new record, and are undefined from reset until its first record. ``rast_ready`` is the one input that drives logic
 before a flop, because it decides the output registers' next state in its own cycle.
 
-With ``rast_ready`` high, the block offers up to two records per cycle and a backlog in the record store drains at
-two per cycle. The store holds 128 records. When it is full the block stops gathering, and the descriptor queue then
-fills and ``geo_prim_ready`` falls.
+With ``rast_ready`` high, the block offers up to two records per cycle. A backlog in the record store drains at
+two records per cycle while no new record is written, since each record written takes one of the two bank
+accesses of its cycle. The store holds 128 records, the output registers included. When it is full the block
+stops gathering, and the descriptor queue then fills and ``geo_prim_ready`` falls.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Latency counts ``clk`` edges from the edge that takes a descriptor (edge 0) to the edge after which its record is
 first offered on ``rast_record``. It is at most 13 when the record store is empty, ``rast_ready`` is high, no
-older primitive is waiting, and the primitive's vertices arrived no later than its own beat.
+older descriptor is held back for a vertex, for room in the store or for the configuration copy, and the
+primitive's vertices arrived no later than its own beat.
 
 With both streams offered every cycle, two descriptors per beat, at most one new vertex per primitive, and
 ``rast_ready`` high, the block takes a descriptor beat every cycle: two primitives per cycle, one per lane. This
-holds for any pattern of survivors up to one half.
+holds for any pattern of survivors up to one half once no backlog from a stall remains.
+
+Both promises leave out one case. A descriptor that names the vertex entering a slot that the descriptor just
+before it releases is gathered at least a cycle late when the two meet in one pair, because the younger one then
+waits for the next vertex in that slot (Requests that meet) and 16 slots cannot hold that vertex before the older
+one is gathered. Such a descriptor's latency is 14, and a stream in which every descriptor does this runs at one
+descriptor per cycle.
 
 Configuration (north edge)
 --------------------------
@@ -389,7 +402,7 @@ Registers
      - ``CONTROL``
      - RW
      - 0x00000001
-     - bit 0 ``ENABLE``: the geometry ports may take beats
+     - bit 0 ``ENABLE``: the geometry ports may take beats; work already taken completes
    * - 0x004
      - ``CULL_MODE``
      - RW
@@ -442,9 +455,10 @@ Transfers
   the value sampled when the request arrived; ERROR with ``hrdata`` 0 if the compute domain is in reset or the
   handshake is cut.
 * While the copy after a reset runs, an access waits until the copy has finished, then proceeds as above.
-* The fabric side sees the compute domain leave reset two to three ``hclk`` edges after ``rst_n`` rises. Until
-  then the compute domain counts as in reset, so a write in that window updates the fabric register and ends
-  ERROR, a read of a compute register ends ERROR, and a read of a RW register ends OKAY.
+* An access whose address phase is at the first ``hclk`` edge after ``rst_n`` rises counts as in reset, one at the
+  second or third edge may count either way, and one from the fourth edge on does not. An access that counts as in
+  reset updates the fabric register and ends ERROR if it is a write, ends ERROR if it reads a compute register,
+  and ends OKAY if it reads a RW register.
 * ERROR takes the usual two cycles: ``hresp`` high with ``hreadyout`` low, then both high.
 * ``hrdata`` is 0 in every cycle except the last data-phase cycle of a read that ends OKAY, and ``hresp`` is
   low except during an ERROR response.
@@ -462,7 +476,8 @@ Requests that meet
    * - a descriptor names a slot that the previous pair releases
      - it is gathered no earlier than the cycle after the release, and sees the new vertex
    * - the snap stage writes a slot in the cycle it is released
-     - the write waits one cycle
+     - the write takes place in that cycle, so a descriptor that names the new vertex can be gathered in the next
+       cycle
    * - two survivors in one cycle
      - they go to the two banks (record number mod 2), never to one bank
    * - a bank is written and a backlog read needs it in one cycle
@@ -471,7 +486,9 @@ Requests that meet
      - it waits (``hreadyout`` low)
    * - a configuration write while primitives are in flight
      - each primitive uses the shadow values present when it is classified. Which primitives in flight see the
-       new value is free. Software that needs a clean switch waits for ``STATUS.IDLE``.
+       new value is free. ``IDLE`` stays 0 while a
+       vertex waits for its slot, so software that needs a clean switch stops the producer where every vertex
+       sent can enter its slot (at the end of a draw, for example) and then waits for ``STATUS.IDLE``.
    * - ``hresetn`` during a write handshake
      - the compute side takes either the written value or nothing, never a mix, and the copy that follows
        the reset overwrites it with reset values

@@ -70,8 +70,9 @@ Vertex path
 ``pcu_geo_in`` registers a vertex beat at the edge that takes it (edge 0). At edge 1 each vertex either enters the
 snap entry register directly, when both vertex queues are empty and snap can take it, or is written to vertex
 queue ``n mod 2``. The queues are read two vertices per cycle, one from each, in vertex order, with one cycle of read
-latency and a skid in the snap entry. Snap converts at edge 2 and writes the position buffer at edge 3, but only
-into an empty slot. A vertex whose slot is still full waits in snap, and the vertices behind it wait in the queues.
+latency and a skid in the snap entry. Snap converts at edge 2 and writes the position buffer at edge 3, into an empty
+slot or one that the gather of that edge releases. A vertex whose slot is still full waits in snap, and the
+vertices behind it wait in the queues.
 
 Descriptor path
 ~~~~~~~~~~~~~~~
@@ -91,7 +92,10 @@ the older one, when its own slots are full, none of them is released by the olde
 room for both. A descriptor that is not gathered becomes the older one of the next pair.
 
 Because the slot check and the release happen at the same edge, a slot released by one pair is never seen as full
-by the next pair before its new vertex arrives.
+by the next pair before its new vertex arrives. A slot that the gather releases counts as empty for the snap stage
+at that same edge, so a vertex waiting for it is written at the release edge and the next pair can name it. The
+vertex section's gate stays open for a waiting vertex while a descriptor can be gathered, since that gather may
+release the slot.
 
 Cull lane
 ~~~~~~~~~
@@ -145,7 +149,9 @@ Every record is written. When no older record waits in the banks and the output 
 also forwarded from the transport register to the output registers at the edge that writes it, and the banks are
 read only for a backlog that ``rast_ready`` left. A bank that is written in a cycle is not read in that cycle.
 ``rast_ready`` drives the load enables of the output registers and the bank read enables directly, so a backlog
-drains at two records per cycle. The last record of a backlog leaves together with the oldest transport record
+drains at two records per cycle while no new record is written. Each record written takes one of the two bank
+accesses of its cycle, so at one half survival a backlog left by a stall does not shrink until survivors thin
+out. The last record of a backlog leaves together with the oldest transport record
 when there is one, so the store returns to forwarding without a gap. Each bank has its own leaf clock gate on the
 free clock, enabled by its chip enable, so a refill read after a stall does not wait for the output section's gate.
 
