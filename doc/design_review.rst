@@ -69,9 +69,11 @@ of runs 01, 06, 07, 08 and 09, none of which overflowed. R9 is answered by the c
      - serious
      - Dispatch gathers only with a place in the store, so the lanes drain when the store is full. Coarse gates
        close when their section is empty or cannot advance.
-     - bench run ``test=workload`` (stalled idle window), passed; ``make figures`` on the final netlist with its
-       parasitics: 4.0% of full-load standard-cell power when stalled with every queue full, and 5.1% when
-       empty, passed in run 09 (2.4% and 3.6% in run 07, before the memories' read-data cones had activity)
+     - bench run ``test=workload`` (stalled idle window), passed; ``tb/pcu_gate_tb.sv`` run ``test=workload``, no
+       section clock gate passes an edge in the empty or the stalled idle window, passed; ``make figures`` on the
+       final netlist with its parasitics: 4.0% of full-load standard-cell power when stalled with every queue full,
+       and 5.1% when empty, passed in run 09 (2.4% and 3.6% in run 07, before the memories' read-data cones had
+       activity)
    * - R8
      - 8191.998046875 rounds to 2\ :sup:`21` and wraps to -8192 if the band is judged before rounding.
      - minor

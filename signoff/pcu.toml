@@ -101,3 +101,11 @@ reason = "NONSEQ and SEQ differ only in bit 0 of htrans, and both start a transf
 what = "unread_input"
 names = ["ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "no register has these bits: the scissor fields are bits 13:0 and 29:16, and the others are narrower"
+
+# The section clock gates leave no trace at the ports, so this wrapper of the bench checks them inside the
+# design, which the bench itself may not do: no gate passes an edge in the workload run's idle windows. It
+# counts for coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "pcu_gate_tb"
+files = ["tb/pcu_tb.sv", "tb/pcu_gate_tb.sv"]
+plusargs = ["+test=workload"]

@@ -248,6 +248,10 @@ module pcu_tb;
   int latency_tag_last = MAX_DESCRIPTORS - 1;
   int latency_from_edge = 0;
 
+  // idle windows of the workload run
+  bit idle_empty_window = 1'b0;
+  bit idle_stalled_window = 1'b0;
+
   // drain measurement
   bit drain_active = 1'b0;
   int drain_edges = 0;
@@ -1282,7 +1286,9 @@ module pcu_tb;
     wait_idle();
     wait_clk(50);
     empty_from = $realtime;
+    idle_empty_window = 1'b1;
     wait_clk(600);
+    idle_empty_window = 1'b0;
     note($sformatf("FIGURE idle_empty_from_ns %0.1f", empty_from));
     note($sformatf("FIGURE idle_empty_to_ns %0.1f", $realtime));
 
@@ -1291,7 +1297,9 @@ module pcu_tb;
     release_phase(held);
     wait_queues_full("stalled idle window");
     stalled_from = $realtime;
+    idle_stalled_window = 1'b1;
     wait_clk(600);
+    idle_stalled_window = 1'b0;
     note($sformatf("FIGURE idle_stalled_from_ns %0.1f", stalled_from));
     note($sformatf("FIGURE idle_stalled_to_ns %0.1f", $realtime));
     if (ready_low_run < 600) begin

@@ -93,7 +93,8 @@ The test command is
     make test
 
 It runs the reference model's unit tests, `signoff run signoff/pcu.toml --only lock,design,bench,coverage,mutants`
-(the bench's twelve runs, line and branch coverage over all of them, and the mutants), the flow through scan
+(the bench's twelve runs, then line and branch coverage and the mutants over them and over the workload run of
+`tb/pcu_gate_tb.sv`, which checks that no section clock gate passes an edge in the idle windows), the flow through scan
 stitching and placement with timing repair, the floorplan and scan-chain check with its three bad-input cases (a
 moved pin, a broken chain, a grown die), the spare modules' report on the placed layout with its bad input,
 `signoff run --early` on the placed database, the routed ECO's wiring copy, route verdict and check reading, its swap
