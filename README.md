@@ -82,8 +82,9 @@ gives its reason from a report, a review or a failing test.
 | commit | change | reason |
 |---|---|---|
 | 042e4f6 | the 16 scissor shadows of `pcu_config_sync` become one vector per generate block | signoff's RTL check of run 07 could not pair 87 registers with the netlist, which named the unpacked array's flops after the 56-bit table entries; run 08's RTL check proves every register |
+| e8dddd0 | a position slot that the gather releases takes its next vertex at the release edge, and the vertex section stays awake for a waiting vertex while a descriptor can be gathered | a stream that reuses a slot released one or two descriptors earlier missed both promises of the interface (Latency and throughput): latency 14 and 15 where the limit is 13, and 0.920 descriptors per cycle where a beat of two every cycle is promised; the bench's slot-reuse test (`+test=latency +then=slot_reuse`) fails on the RTL before it |
 
-The change costs 448 flops their clock gate (the shadows now hold through an enable multiplexer), and the netlist
+Commit 042e4f6 costs 448 flops their clock gate (the shadows now hold through an enable multiplexer), and the netlist
 grew by 1%, so run 09's floorplan starts at 46.0% of the frozen core.
 
 ## Building and testing
