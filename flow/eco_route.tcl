@@ -83,7 +83,11 @@ set_thread_count $::env(ECO_ROUTE_THREADS)
 # A violation that the router cannot clear in 16 passes is, on run 13's layout, one against held
 # wiring (the late-branch study's second attempt ended at pass 64 as it stood at pass 13), and the
 # ECO then reroutes the held net of each such violation as well.
-detailed_route -output_drc $::env(ECO_ROUTE_DRC) -droute_end_iter 16 -verbose 1
+# The DEF carries no routing layers, so the router is held to the flow's signal layers here. Without
+# them run 35's ECO routed net9915 onto M8, one of the supply layers, which sign-off's routing check
+# failed.
+detailed_route -output_drc $::env(ECO_ROUTE_DRC) -droute_end_iter 16 -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
 # routed wiring
 # The held nets are removed, so that the DEF that this session writes has only the routed nets in

@@ -63,6 +63,7 @@ metal-eco:
 METAL_ECO_TEST := $(FLOW_BUILD)/metal-eco-test
 METAL_ECO_RUN = METAL_ECO_DISTANCE_UM=$(METAL_ECO_DISTANCE_UM) OBJECTS_DIR=$(METAL_ECO_TEST) LOG_DIR=$(METAL_ECO_TEST) \
   REPORTS_DIR=$(METAL_ECO_TEST) NUM_CORES=4 OPENROAD_EXE=$$(command -v openroad.bin || command -v openroad) \
+  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
   TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   SC_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef ADDITIONAL_LEFS= \
   openroad -no_init -no_splash -exit $(PCU_ROOT)/flow/metal_eco.tcl
