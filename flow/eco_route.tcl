@@ -86,8 +86,8 @@ set_thread_count $::env(ECO_ROUTE_THREADS)
 # The DEF carries no routing layers, so the router is held to the flow's signal layers here. Without
 # them run 35's ECO routed net9915 onto M8, one of the supply layers, which sign-off's routing check
 # failed.
-detailed_route -output_drc $::env(ECO_ROUTE_DRC) -droute_end_iter 16 -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(ECO_ROUTE_DRC) -droute_end_iter 16 -verbose 1
 
 # routed wiring
 # The held nets are removed, so that the DEF that this session writes has only the routed nets in
