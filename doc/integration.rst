@@ -5,12 +5,12 @@ Each of the eight copies of ``pcu`` in the GPU is a hardened block of 186.966 x 
 sit on the die edge on M4 and M5, and its supply pins are the M8 and M9 straps over the whole block. The geometry
 block abuts it on the west edge, the records leave on the east edge towards the rasterizer, and the AHB fabric and
 the test controller reach it from the north and the south. This page gives what the top level needs to place,
-clock, feed and test one copy. Every figure names the run that made it. They come from run 25, the release run of
-release 3.0, which was built and signed off from a clean checkout of commit 7375028, and run 19 (release 2.0) is
-named only for comparison. Run 25's views replace those of release 2.0. Since run 24 the leaf level of the compute
-clock's tree is LVT and has larger groups, and most logic cells and registers are RVT, so the clock arrivals and
-the arcs have moved. The mean ``clk`` arrival at SS from an ideal pin is 258.40 ps in run 25 against 250.15 ps in
-run 19, and a top level set up for release 2.0 must take the arrivals given under Clocks.
+clock, feed and test one copy. Every figure names the run that made it. They come from run 35, the release run of
+release 4.0 (``runs/35-slot-timing.rst``), and run 25 (release 3.0) is named only for comparison. Run 35's views
+replace those of release 3.0. Release 4.0 adds the spare modules and the position buffer's new slot timing, and its
+layout was built afresh from synthesis at the same outline and pins, so the clock arrivals and the arcs have moved.
+The mean ``clk`` arrival at SS from an ideal pin is 266.15 ps in run 35 against 258.40 ps in run 25, and a top level
+set up for release 3.0 must take the arrivals given under Clocks.
 
 Views
 -----
@@ -21,16 +21,17 @@ pins. The SS view carries the late arcs and serves setup, the FF view the early 
 derates in the arcs. The views are written with ``clk`` and ``hclk`` driven ideally, without the driving cell that the
 block's own SDC puts on them, because the top level's tree drives those ports. Every arc therefore contains the
 block's own clock tree, and each clock pin carries its tree as ``min_clock_tree_path`` and ``max_clock_tree_path``.
-The views were written with the kit's LVT, SLVT and RVT libraries loaded. In run 25 the netlist's 97,071 standard
-cells are 85,681 RVT (88.3%), 11,096 LVT and 294 SLVT (0.30%): the ``clk`` tree above its leaf level and 15 logic
-cells are SLVT, and the routed ECO gave every cell with ample setup slack its RVT twin. The top level needs the
+The views were written with the kit's LVT, SLVT and RVT libraries loaded. In run 35 the netlist's 98,271 standard
+cells are 81,620 RVT (83.1%), 16,411 LVT and 240 SLVT (0.24%): the ``clk`` tree above its leaf level and 10 logic
+cells are SLVT, the routed ECO gave every cell with ample setup slack its RVT twin, and the 1,680 spare cells are
+LVT. The top level needs the
 kit's cell views in all three flavours.
 
-Run 25's views were checked by timing one copy at a top level from its LEF and Liberty views, with the port budgets
+Run 35's views were checked by timing one copy at a top level from its LEF and Liberty views, with the port budgets
 below, against flat timing of the same netlist and parasitics. The limit is 2% of the compute period (17.8 ps) at
 every interface. The twelve interface figures agree to within 4.3 ps:
 
-.. list-table:: Top-level check of the views, run 25, slack in ps
+.. list-table:: Top-level check of the views, run 35, slack in ps
    :header-rows: 1
 
    * - corner and check
@@ -40,37 +41,37 @@ every interface. The twelve interface figures agree to within 4.3 ps:
      - flat
    * - SS, setup
      - ``geo_*`` in, out
-     - ``geo_vtx_data[80]``, ``geo_prim_ready``
-     - 158.94, 171.75
-     - 154.68, 172.34
+     - ``geo_vtx_data[88]``, ``geo_prim_ready``
+     - 218.2, 228.9
+     - 215.1, 228.3
    * - SS, setup
      - ``rast_*`` in, out
      - ``rast_ready``, ``rast_record[756]``
-     - 38.32, 30.00
-     - 34.05, 30.33
+     - 38.4, 126.6
+     - 35.4, 125.7
    * - SS, setup
      - ``ahb_*`` in, out
-     - ``ahb_hready``, ``ahb_hrdata[5]``
-     - 802.77, 979.24
-     - 798.68, 978.88
+     - ``ahb_hready``, ``ahb_hrdata[31]``
+     - 779.8, 1006.9
+     - 775.5, 1006.0
    * - FF, hold
      - ``geo_*`` in, out
-     - ``geo_vtx_data[123]``, ``geo_vtx_ready``
-     - 40.38, 107.91
-     - 38.60, 108.49
+     - ``geo_vtx_mask[1]``, ``geo_vtx_ready``
+     - 18.2, 76.7
+     - 16.8, 76.7
    * - FF, hold
      - ``rast_*`` in, out
-     - ``rast_ready``, ``rast_record[475]``
-     - 20.94, 49.68
-     - 19.16, 50.18
+     - ``rast_ready``, ``rast_record[314]``
+     - 25.5, 42.0
+     - 24.2, 42.1
    * - FF, hold
      - ``ahb_*`` in, out
-     - ``ahb_hwdata[26]``, ``ahb_hrdata[30]``
-     - 27.07, 46.38
-     - 25.30, 46.58
+     - ``ahb_hwdata[10]``, ``ahb_hrdata[20]``
+     - 24.0, 47.0
+     - 22.1, 47.2
 
-The same check fails, as it must, on an FF view whose clock-to-output arc of ``rast_record[475]`` was moved 20 ps
-early (20.5 ps off).
+The same check fails, as it must, on an FF view whose clock-to-output arc of ``rast_record[314]`` was moved 20 ps
+early (20.2 ps off).
 
 All offsets below are for the block in R0, from its lower-left corner. A copy placed MX keeps its interfaces on
 their edges and mirrors every offset along the west and east edges and every M8 strap.
@@ -81,8 +82,8 @@ Outline and pins
 The die is 186.966 um wide (north and south edges) and 233.168 um high (west and east edges). The core lies
 1.08 um inside the die on every side. A pin is 0.24 um deep into the die and 0.024 um wide, on M4 along the west and
 east edges and on M5 along the north and south edges, one pin to a track. Offsets are pin centres, along the edge
-from the south (west and east edges) or from the west (north and south edges), from run 25's final layout. Every
-signal pin stands where it stood in run 19, and the pin order, the first and last offset of every group and the pin
+from the south (west and east edges) or from the west (north and south edges), from run 25's final layout; the pin
+and floorplan scripts have not changed since. Every signal pin stands where it stood in run 19, and the pin order, the first and last offset of every group and the pin
 spacings are the same as run 10's.
 
 .. list-table:: West edge, M4 (198 pins)
@@ -194,7 +195,7 @@ Clocks
 ------
 
 ``clk`` enters on the south edge and ``hclk`` on the north edge. Each pin drives one BUFx16f, so the top level sees
-a single small load (2.50 fF on ``clk`` and 3.86 fF on ``hclk`` in run 25's SS view). The ``clk`` buffer sits at the
+a single small load (2.50 fF on ``clk`` and 4.62 fF on ``hclk`` in run 35's SS view). The ``clk`` buffer sits at the
 pin. The ``hclk`` buffer sits 16 um inside the north edge, and its wire is most of the difference. The two clocks are
 asynchronous, and every path between them is synchronized inside the block.
 
@@ -202,16 +203,17 @@ The flow builds the ``clk`` tree itself, so every ``clk`` register is the same n
 The root BUFx16f at the pin drives a BUFx24 hub at the centre of the core. Two four-way levels of BUFx24 follow, one
 buffer at the centre of each quadrant and below each of those one at the centre of each quarter of the quadrant.
 These are the 16 taps, one for each region of a 4 x 4 grid of about 46 x 58 um. A tap with more than twelve regional
-cells is split into two BUFx24 that share the quadrant's net, and seven of the 16 taps are split in run 25. Each tap
+cells is split into two BUFx24 that share the quadrant's net, and five of the 16 taps are split in run 35. Each tap
 drives regional copies of the coarse gates (ICGx5), or on the free clock a BUFx4f and a BUFx12 in series that stand
-in for a gate (two BUFx4f where the region drives leaf gates). Each regional cell drives at most seven leaf units. A
+in for a gate (two BUFx4f where the region drives leaf gates, unless that region's port registers read more than
+10 ps after the mean at the tree stage, as 17 of them do in run 35). Each regional cell drives at most seven leaf units. A
 leaf unit is a copy of a leaf gate (ICGx3, or ICGx5 above ten registers or over more than 20 um), or a BUFx4f and a
 BUFx12 where the registers have no leaf gate, and it drives a group of at most twenty registers within 20 um
-directly. Run 25 has 879 leaf gate copies, and its largest leaf unit drives twenty registers. The memory clock
+directly. Run 35 has 777 leaf gate copies, and its largest leaf unit drives twenty registers. The memory clock
 pins hang below the regional level beside each macro.
 
 The tree is built, placed and routed in LVT. Once it is built, each of its buffers and gates above the leaf level
-takes its SLVT twin, which has the same outline and pins, so no pin moves and no wire changes: 279 cells in run 25.
+takes its SLVT twin, which has the same outline and pins, so no pin moves and no wire changes: 247 cells in run 35.
 The leaf level keeps LVT, since every leaf gate clocks every cycle and an SLVT cell takes about a fifth more power.
 The ``hclk`` tree is the tree builder's, in LVT, from its buffer near the pin to the 585 fabric registers, and the
 fabric domain's clock gates drive their registers without the builder's buffers below them.
@@ -221,7 +223,7 @@ the pin. The top-level tree must therefore reach the ``clk`` pin of each copy ea
 same interfaces by that register's arrival, for example by giving the pin that delay as a sink offset in its tree
 builder. The hand-off notes give the arrival with the clock pins driven ideally, as the Liberty views see them:
 
-.. list-table:: Arrival at the reference register from an ideal clock pin, run 25
+.. list-table:: Arrival at the reference register from an ideal clock pin, run 35
    :header-rows: 1
 
    * - clock
@@ -232,39 +234,39 @@ builder. The hand-off notes give the arrival with the clock pins driven ideally,
      - mean of the clock's registers (ps)
    * - ``clk``
      - SS
-     - ``u_snap.stage_vertices_q[90]``
-     - 238.03
-     - 278.78
-     - 258.40
+     - ``u_lane1.stage6_fields[129]``
+     - 243.59
+     - 288.72
+     - 266.15
    * - ``clk``
      - FF
-     - ``u_lane1.stage6_carry[234]``
-     - 170.44
-     - 198.88
-     - 184.66
+     - ``u_lane0.out_record[460]``
+     - 176.06
+     - 206.86
+     - 191.46
    * - ``hclk``
      - SS
-     - ``u_ahb_regs.scissor_q[12][14]``
-     - 123.27
-     - 143.94
-     - 132.63
+     - ``u_ahb_regs.wdata_q[14]``
+     - 125.21
+     - 146.88
+     - 136.30
    * - ``hclk``
      - FF
-     - ``u_ahb_regs.scissor_q[14][21]``
-     - 75.89
-     - 88.00
-     - 82.00
+     - ``u_ahb_regs.scissor_q[3][14]``
+     - 78.73
+     - 91.52
+     - 85.13
 
 At the pin, an input's external delay is its budget plus the late arrival at SS for setup, or plus the early
 arrival at FF for hold, and an output's is its budget less that arrival. For example, a ``geo_`` input with its
-356 ps budget may arrive up to 634.8 ps after the ``clk`` edge at the pin at SS. On ``clk`` the late arrival at SS
-and the early one at FF differ by 108 ps, and a top-level tree scales differently between the corners, so the top
+356 ps budget may arrive up to 644.7 ps after the ``clk`` edge at the pin at SS. On ``clk`` the late arrival at SS
+and the early one at FF differ by 113 ps, and a top-level tree scales differently between the corners, so the top
 level's timing with both views has the last word.
 
 Over every register, with the driving cell on the clock pin that the block's own SDC gives it, the tree spreads as
 follows:
 
-.. list-table:: Insertion delay from the pin to the register clock pins, run 25, late rise arrivals with the 5% derate
+.. list-table:: Insertion delay from the pin to the register clock pins, run 35, late rise arrivals with the 5% derate
    :header-rows: 1
 
    * - clock
@@ -277,40 +279,40 @@ follows:
      - clock tree path in the Liberty view, min to max (ps)
    * - ``clk``
      - SS
-     - 259.6
-     - 291.3
-     - 319.4
-     - 59.8
-     - 294.6
-     - 222.6 to 292.4
+     - 273.8
+     - 300.1
+     - 329.9
+     - 56.0
+     - 302.1
+     - 235.0 to 302.4
    * - ``clk``
      - FF
-     - 185.3
-     - 205.1
-     - 228.4
-     - 43.1
-     - 209.8
-     - 162.0 to 211.4
+     - 195.1
+     - 212.7
+     - 235.0
+     - 39.9
+     - 215.7
+     - 170.4 to 217.8
    * - ``hclk``
      - SS
-     - 129.0
-     - 162.1
-     - 172.2
-     - 43.2
+     - 135.7
+     - 169.1
+     - 178.4
+     - 42.7
      -
-     - 100.2 to 145.8
+     - 103.4 to 148.9
    * - ``hclk``
      - FF
-     - 78.5
-     - 97.1
-     - 104.3
-     - 25.9
+     - 83.0
+     - 101.7
+     - 107.9
+     - 24.9
      -
-     - 63.5 to 90.8
+     - 66.3 to 93.2
 
 The Liberty figures are the rise arcs as the view writer gives them, nominal and without the derate. The project's
-own bounds for ``clk`` are 355.5 ps of insertion and 88.9 ps of skew, at SS and at FF. Run 25 meets both at both
-corners, with 36.1 ps of insertion to spare at SS, where run 19 gave 326.2 ps and 65.9 ps and run 10 449.5 ps and
+own bounds for ``clk`` are 355.5 ps of insertion and 88.9 ps of skew, at SS and at FF. Run 35 meets both at both
+corners, with 25.6 ps of insertion to spare at SS, where run 25 gave 319.4 ps and 59.8 ps and run 10 449.5 ps and
 114.2 ps. The distance from the south-edge pin to the centre of the core and the two gate levels set most of the
 insertion.
 
@@ -375,7 +377,7 @@ The compute clock has 888.8 ps with 27 ps of setup and 8 ps of hold uncertainty,
 and 8 ps. Cells and nets carry a 5% derate, the memories 10%. ``rst_n`` is asserted asynchronously, and its paths are
 bounded to 1.4 compute periods (1,244.3 ps) with no hold check. ``hresetn`` also reaches the compute domain's reset
 synchronizer, and that path is bounded to 2,138.8 ps. ``rast_ready`` is the one input that drives logic before a
-flop, and it presents 8.0 fF in run 25's SS view. The largest input load is ``scan_mode`` at 11.3 fF.
+flop, and it presents 13.7 fF in run 35's SS view, the largest input load.
 
 Resets
 ------
@@ -390,12 +392,13 @@ master on an ``hclk`` edge and used directly as the fabric domain's synchronous 
    * - reset
      - minimum low time
    * - ``rst_n``
-     - 16 ns (18 ``clk`` cycles, 6 ``hclk`` cycles)
+     - the longest of 16 ns, 18 ``clk`` cycles and 6 ``hclk`` cycles
    * - ``hresetn``
-     - 4 ``hclk`` cycles (10 ns)
+     - the longest of 4 ``hclk`` cycles and 3 ``clk`` cycles
 
-After both resets have ended, the fabric side copies the 18 configuration registers into the compute domain. With no
-traffic this takes about 350 ``clk`` cycles, and the geometry ready outputs stay low until the copy has finished.
+These lengths hold with either clock at its rated frequency or slower, in any ratio. After both resets have ended,
+the fabric side copies the 18 configuration registers into the compute domain. At the rated clocks and with no
+traffic this takes up to 358 ``clk`` cycles, and the geometry ready outputs stay low until the copy has finished.
 While a domain is in reset its ports take nothing: the geometry ready outputs are low, no record is offered, and an
 AHB access that needs the compute domain ends with ERROR.
 
@@ -405,7 +408,7 @@ Scan
 Every flop except the synchronizers is a scan flop, and every scan flop but the spare modules' 160 stands on one
 of eight chains stitched by placement.
 
-.. list-table:: Scan chains, run 25
+.. list-table:: Scan chains, run 35
    :header-rows: 1
 
    * - chain
@@ -429,15 +432,14 @@ test enable of every clock gate, and ``scan_mode`` bypasses the reset synchroniz
 act directly. Both clocks run at 5 ns (200 MHz) with 75 ps of setup and 8 ps of hold uncertainty, every port has a
 budget of 1.0 ns against a 5 ns period, and every output sees 5 fF. The ASAP7 scan flop has only an inverted output,
 so each chain inverts at every stage, and a bit comes out of any chain with an odd number of flops inverted, which
-is every chain in run 25. In functional use ``scan_en`` and ``scan_mode`` are held low and ``scan_out`` is undefined.
+is every chain in run 35. In functional use ``scan_en`` and ``scan_mode`` are held low and ``scan_out`` is undefined.
 
 Spare cells and metal-only ECOs
 -------------------------------
 
-Release 3.0 has no spare cells. From release 4.0 on, which is not cut yet, each copy carries 80 spare modules of 21
-cells, 1,680 spare cells in all, on an 8 by 10 grid of 23.1 um over the core. In run 26, the first layout with them
-and not a release, they take 211.1 um\ :sup:`2`, 1.52% of the standard-cell area, and every standard cell has a
-complete, free module within 25.5 um (x plus y, centre to centre; the specification's bound is 30 um). Every spare cell's name is ``spare_xCCyRR_KIND_N``, with the module's column and row on the grid. A module
+Release 3.0 has no spare cells. From release 4.0 on, each copy carries 80 spare modules of 21 cells, 1,680 spare
+cells in all, on an 8 by 10 grid of 23.1 um over the core. In run 35 they take 211.1 um\ :sup:`2`, 1.53% of the standard-cell
+area, and every standard cell has a complete, free module within 25.5 um (x plus y, centre to centre; the specification's bound is 30 um). Every spare cell's name is ``spare_xCCyRR_KIND_N``, with the module's column and row on the grid. A module
 holds:
 
 .. list-table::
@@ -488,9 +490,14 @@ keeping the base layers, the pins and the outline against the release layout, an
 as the netlist for the equivalence check. For the top level only metal and via masks change; the outline, the pins
 and the abstract LEF stay as released, and the netlist, parasitics and timing views are written anew. A change that
 needs more cells of a kind than a module's reach holds, a new port or a new clock takes a base-layer release.
-The stage has made a change on run 26's layout, which is no release (an inverter on a configuration bit's shadow, 4
-nets rerouted with no violation left), and sign-off's frozen, equiv, rtl and structure checks passed on the result
-(``runs/26-spare-cells.rst``); the full trial waits for release 4.0's layout.
+The trial of ``runs/29-trial/run.sh`` ran on run 35's layout as it stood before its ECO was run again with the
+reroute held to M2 to M7 (``runs/35-slot-timing.rst``): the RTL change inverts ``CULL_MODE.BACK`` at the lanes, and
+the stage put the inverter into ``spare_x03y02_inv_0``, 12.1 um from its connections, and rerouted 4 nets with every
+other net held. Sign-off of the result against that layout passed frozen (base layers, pins and outline), equiv,
+rtl, structure, lvs, drc, slack, clocks and the other layout and timing checks. The bench and every check that runs
+it (gatesim, coverage, mutants, power, ir) failed, as they must for a change of function that the testbench's
+reference model does not make, and routing failed on the one net of that layout above M7, which the ECO had left
+before the change. The trial has not been run on release 4.0's final layout.
 
 Supply
 ------
@@ -498,7 +505,7 @@ Supply
 ``VDD`` and ``VSS`` are pins on M8 and M9. The M9 straps run north to south over the whole height and the M8 straps
 west to east over the core, all 1.6 um wide with 1.6 um between a ``VDD`` and a ``VSS`` strap, each net every
 10.8 um. The offsets are the straps' lower or left edges, read from run 25's final layout, and they are the same as
-run 19's and run 10's.
+run 19's and run 10's; the grid script has not changed since.
 
 .. list-table:: Supply straps, run 25
    :header-rows: 1
@@ -543,7 +550,7 @@ The specification allows a static drop of 2% of the supply per rail, and the dro
 above it add. Sign-off solved the block with every M9 pin held at the ideal supply, so the block's own drop is the
 share it takes, and the rest is left for the top-level grid and the package up to the block's M9 pins.
 
-.. list-table:: Static IR drop at full load, 0.7 V, run 25 (estimate)
+.. list-table:: Static IR drop at full load, 0.7 V, run 35 (estimate)
    :header-rows: 1
 
    * - rail
@@ -551,19 +558,19 @@ share it takes, and the rest is left for the top-level grid and the package up t
      - worst place (um)
      - left for the levels above
    * - ``VDD``
-     - 6.20 mV (0.89%)
-     - 123.55, 70.47
-     - 7.8 mV (1.11%)
+     - 6.90 mV (0.99%)
+     - 79.54, 161.19
+     - 7.1 mV (1.01%)
    * - ``VSS``
-     - 6.07 mV (0.87%)
-     - 123.55, 70.74
-     - 7.9 mV (1.13%)
+     - 6.75 mV (0.97%)
+     - 79.54, 161.46
+     - 7.3 mV (1.03%)
 
-Both worst places are at the tap buffer ``clk_h1_6`` of the ``clk`` tree in the east half of the core.
+Both worst places are at the tap buffer ``clk_h1_9_second`` of the ``clk`` tree in the west half of the core.
 
-Each copy draws 97.2 mW at full load at TT in run 25's workload, about 139 mA at 0.7 V (estimate). The standard
-cells take 58.5 mW of it, the clock trees 9.8 mW of those, and the memories 38.7 mW (run 19: 104.8 mW, of which
-13.4 mW in the clock trees).
+Each copy draws 96.9 mW at full load at TT in run 35's workload, about 138 mA at 0.7 V (estimate). The standard
+cells take 58.2 mW of it, the clock trees 9.5 mW of those, and the memories 38.7 mW (run 25: 97.2 mW, of which
+9.8 mW in the clock trees).
 
 Placement
 ---------
@@ -582,21 +589,20 @@ Not checked and estimates
   and the power and the IR drop rest on these views and on 2 mW assumed for each of the seven macros.
 * The IR drop is static with ideal M9 pins. Dynamic drop and current density were not judged.
 * Timing has no crosstalk analysis, and ASAP7 has no antenna rules, so the pins carry no antenna figures.
-* Run 25 is signed off. Its ``make signoff`` from a clean checkout, with the locked files beside it, ended with
-  the verdict PASS, with 29 checks passed and five not applicable (frozen, antenna, rebuilt, levels and faults),
-  and so did ``signoff run --release`` on its layout.
-  Setup at SS is met by 21.3 ps (into the enable of a leaf gate copy, ``_145538__clone_30``), hold at FF by 10.4 ps
-  (into ``u_config_sync.g_scissor[5].scissor_q[9]``), and the ``clk`` port registers lie within 27.4 ps of the
-  mean arrival at SS against the 44.4 ps allowed.
+* Run 35 is signed off: ``signoff run --release`` on its layout ended with the verdict PASS, with 29 checks passed
+  and five not applicable (frozen, antenna, rebuilt, levels and faults).
+  Setup at SS is met by 27.1 ps (into ``u_lane0.stage5_fields[140]``), hold at FF by 8.3 ps (a scan link into
+  ``u_record_store.rast_record[914]``), and the ``clk`` port registers lie within 21.9 ps of the mean arrival at SS
+  against the 44.4 ps allowed.
 * The routed ECO's power swap gives cells with ample setup slack their RVT twins and takes the twin back from a
-  cell whose own worst slack at SS then falls under 30 ps, so paths that had room end near that figure. The worst ``rast_record`` output has 30.0 ps of setup
-  slack at SS within its 400 ps budget (run 19: 103.4 ps), so a top level that needs more of the cycle than the
-  budget leaves has at most that much to take.
-* The routed ECO ran to the end in run 25, and its layout is the final one. Its first round gave 85,681 logic cells
-  and registers their RVT twins and 15 logic cells their SLVT twins and rerouted 2 nets, with no violation left at
-  them. Its second round changed nothing.
-* Run 25's Liberty views were written by the hand-off step and checked at a top level against flat timing (see
+  cell whose own worst slack at SS then falls under 30 ps, so paths that had room end near that figure. The worst
+  ``rast_record`` output has 125.7 ps of setup slack at SS within its 400 ps budget, since the output paths' cells
+  stay LVT.
+* The routed ECO ran to the end in run 35, and its layout is the final one. Its first round gave 81,620 logic cells
+  and registers their RVT twins and 10 logic cells their SLVT twins, buffered one net for slew and rerouted 20 nets,
+  with no violation left at them. Its second round changed nothing.
+* Run 35's Liberty views were written by the hand-off step and checked at a top level against flat timing (see
   Views). The clock tree path figures in them are nominal.
-* The pin map and the straps were read from run 25's final layout, and the insertion delays from its clock-tree
-  figures on the final parasitics and from the hand-off notes. None of them has been checked against a top-level
+* The pin map and the straps were read from run 25's final layout, and the insertion delays from run 35's
+  clock-tree figures on the final parasitics and from its hand-off notes. None of them has been checked against a top-level
   placement.

@@ -470,5 +470,31 @@ report was still at hand. Each power figure rests on the testbench and workload 
      - not measured
      - not measured
      - the same routed layout and first round as run 28d (clean, 5 nets); the second round's reroute around four hold buffers left 15, 12 and 5 violations in its first three checks (``runs/33-release-4.0.rst``)
+   * - 34
+     - e8dddd0 from a clean checkout, with the locked files beside it
+     - detailed routing; stopped
+     - +6.2 ps
+     - 0.0 ns
+     - not measured
+     - 0
+     - not run
+     - 13,289.0 um\ :sup:`2` placed
+     - 1,268 at the tree stage
+     - not measured
+     - not measured
+     - the position buffer's slot timing; the tree stage left 75 port registers more than 25 ps after the mean, on output register leaf gates below free regions with two stand-in buffers (``runs/35-slot-timing.rst``)
+   * - 35
+     - 5bee2df from a clean checkout, with the locked files beside it; its routed ECO and the steps after it again at 2af568a
+     - GDS and full sign-off; ``signoff run --release`` passed (29 passed); ``make signoff`` at 43bdbb0 from the ECO on: ``SIGNOFF PASS`` (29 passed), 14 of 14 steps; the ECO ran two rounds (20 and 0 nets rerouted)
+     - +27.1 ps (signoff, extracted)
+     - 0 (signoff)
+     - +8.3 ps (signoff, FF, func and shift)
+     - 0
+     - 0 (router and ECO's check); signoff's routing and drc passed
+     - 13,842 um\ :sup:`2` (signoff)
+     - 1,292 + 87
+     - 98,271 (signoff's placed cells)
+     - 96.9 mW (standard cells 58.2)
+     - release 4.0: spare modules and the position buffer's slot timing; 17 free regions without their second stand-in buffer, no port register outside 25 ps at the tree stage and none moved by the ECO; the first pass's ECO put one net on M8 (``runs/35-slot-timing.rst``)
 
 From run 06 on, timing is signoff's or OpenROAD's with propagated clocks, as each row says.

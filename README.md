@@ -7,25 +7,23 @@ bounds and scissors the triangle and drops what can produce no pixel. Survivors 
 512-bit records, up to two per cycle, towards the rasterizer. The block has two cull lanes and seven SRAM macros,
 and it is hardened flat on ASAP7 at 1.125 GHz and placed eight times in the GPU.
 
-![Routed layout of run 24, standard cells coloured by unit](doc/layout.png)
+![Routed layout of run 35, standard cells coloured by unit](doc/layout.png)
 
-**Status: release 3.0 (run 25) is the current release; release 4.0, with spare cells for metal-only ECOs, is not
-cut yet.** Run 25 is `make signoff` from a clean checkout of commit 7375028 with the locked files beside it: `SIGNOFF
-PASS pcu: 29 passed` and `checks: 12 passed, 0 failed` in 2 h 15 min, and `signoff run signoff/pcu.toml --release`
-on its layout passed (`runs/25-release-3.0.rst`). `doc/integration.rst` gives release 3.0's hand-off views. The
-pending list is empty.
+**Status: release 4.0 (run 35) is the current release.** Run 35 is `make signoff` from a clean checkout of 5bee2df
+with the locked files beside it. Its routed ECO and every step after it ran again in the same clone at 43bdbb0, which
+holds the ECO's reroute to the signal layers, and ended `SIGNOFF PASS pcu: 29 passed` and `checks: 14 passed, 0
+failed` (`runs/35-slot-timing.rst`). `signoff run signoff/pcu.toml --release` on that layout passed too, with
+`release` true. `doc/integration.rst` gives release 4.0's hand-off views. The pending list is empty.
 
-Since release 3.0 the layout carries 80 spare modules of 21 cells (1,680 cells, 211.1 um2 or 1.52% of the
-standard-cell area in run 26) on a 23.1 um grid, which every stage checks and leaves alone, and `make metal-eco`
-makes a logic change in them with only the changed nets rerouted (specification, Spare cells). No `make signoff`
-with them has passed yet, so release 4.0 is not cut. Run 26, the first such layout, failed sign-off on four items,
-whose causes were changed (`runs/26-spare-cells.rst`). Since then every run has stopped in, or been stopped at,
-the routed ECO (`runs/33-release-4.0.rst`): the routed layout misses hold at FF by up to 4.2 ps before the ECO, and
-the ECO's move of the late port-register gates, which the port windows need, takes hold off a scan link into a late
-branch. 55d9d57 and 54aceae make the first round clean on run 28's routed layout (5 nets rerouted, no cell added),
-but on its extraction the second round finds hold at FF at -7.1 ps and its reroute around four hold buffers does not
-come clean; run 33, `make signoff` from a clean checkout of 54aceae, did the same and was stopped there. The next
-change is listed under open items.
+Release 4.0 carries two changes against release 3.0. The layout holds 80 spare modules of 21 cells (1,680 cells on a
+23.1 um grid), which every stage checks and leaves alone, and `make metal-eco` makes a logic change in them with
+only the changed nets rerouted (specification, Spare cells). The position buffer lets a slot released at a gather
+edge take its next vertex at that edge, so streams that reuse a slot released one or two descriptors earlier keep
+the 13-cycle latency and a descriptor beat every cycle (RTL freeze, e8dddd0). The runs since release 3.0 are in
+`runs/26-spare-cells.rst`, `runs/33-release-4.0.rst` and `runs/35-slot-timing.rst`. The earlier runs with spare
+modules stopped at the routed ECO, whose moves of late port-register gates cost hold that its reroute could not
+mend; since 5bee2df the tree stage takes those branches earlier (a free region whose port registers read late loses
+its second stand-in buffer), and run 35's routed layout needed no gate move.
 
 ## Releases
 
@@ -38,38 +36,39 @@ that `doc/integration.rst` describes. The landed history carries no tags, so thi
 | 1.0 | 7c53088 | run 10, from a clean checkout | `SIGNOFF OPEN`, 25 passed; hold at FF -2.5 ps on one endpoint and the clock checks listed as pending, so `--release` was not run | first hand-off views; the flow's own `clk` tree (insertion at SS 577.7 to 449.5 ps); the flow's mode covers shift's hold |
 | 2.0 | afae728 | run 19, from a clean checkout of 33f9b20 taken to afae728 in placement | `SIGNOFF PASS`, 28 passed; `--release` passed | the `clk` tree's cells in SLVT; the routed ECO in rounds, each on the last round's extraction; hold met at every corner (+8.2 ps at FF); 103,496 cells, 104.8 mW |
 | 3.0 | 7375028 | run 25, from a clean checkout, with the locked files beside it | `SIGNOFF PASS`, 29 passed (lock included); `--release` passed | standard cells 65.56 to 58.53 mW at full load (goal 59.0), 97.2 mW with the macros: the `clk` tree's leaf level in LVT with leaf gates of up to twenty registers, hold repair with delay cells at the tree stage, RVT twins for 85,681 cells in the routed ECO; setup +21.3 ps at SS, hold +10.4 ps at FF; 97,071 cells, 2,912 hold buffers; `hclk` skew 43.2 ps |
+| 4.0 | 43bdbb0 | run 35, from a clean checkout of 5bee2df with the locked files beside it, its routed ECO and the steps after it again at 43bdbb0 | `--release`: `SIGNOFF PASS`, 29 passed; `make signoff` at 43bdbb0 (from the ECO on): `SIGNOFF PASS`, 29 passed, 14 of 14 steps | 80 spare modules of 21 cells and the metal-only ECO stage; the position buffer's slot timing (e8dddd0); free regions whose port registers read late lose their second stand-in buffer at the tree stage; the ECO's reroute held to M2 to M7; setup +27.1 ps at SS, hold +8.3 ps at FF, `clk` port window 21.9 ps; standard cells 58.17 mW, 96.9 mW with the macros; 98,271 cells |
 
 ## Targets and measured results
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| compute clock at SS, 0.63 V, 100 C | 888.8 ps, setup uncertainty 27 ps | met: setup slack +21.3 ps, routed and extracted | run 25, signoff |
-| hold at SS, TT and FF | 8 ps uncertainty | met: +32.5 ps at SS, +17.6 ps at TT, +10.4 ps at FF | run 25, signoff |
-| fabric clock | 2.5 ns, asynchronous | met at every corner | run 25, signoff |
-| scan shift | 200 MHz on both clocks | setup and hold met; every chain shifts in simulation | run 25, signoff and `make scan-sim` |
-| port registers near the mean clock arrival | 5% of the period (44 ps) | met: 27.4 ps at SS, 23.8 ps at TT, 22.6 ps at FF | run 25, signoff |
-| clock-pin slew | 60 ps at TT | met: 51.9 ps | run 25, signoff |
-| data slew | 320 ps at SS | met: 295.8 ps at SS, 277.0 ps at FF | run 25, signoff |
-| sustained throughput | at least 1.0 primitive per lane per cycle | 1.0 (`bench_cull_rate`) | bench `test=workload` |
-| latency, descriptor to record | at most 13 cycles | 13 (`bench_latency_cycles`, judged by the goals check) | bench `test=latency`, run 25 |
-| backlog drain | two records per cycle | 2.0 (`bench_drain_rate`) | bench `test=backpressure` |
-| outline | 1.25:1, long edges west and east, at most 43,600 um2 | 186.966 x 233.168 um (43,594 um2), the frozen outline; 48.8% routed | run 25, signoff and `make figures` |
-| routing layers | M1 to M7 signals, M8 and M9 supply | as set; signoff's routing and drc checks passed | run 25, signoff |
-| static IR drop | at most 2% per rail, 2 mW per macro | 0.89% (6.2 mV) | run 25, signoff |
-| standard-cell power at full load | at most 59.0 mW at TT (clock, sequential and combinational power) | met: 58.53 mW (9.80 + 21.31 + 27.41); run 23: 65.56 mW | run 25, signoff |
-| power at full load | estimate | 97.2 mW at TT, with 38.66 mW in the macros | run 25, signoff |
-| SLVT share | at most 35% of cells | 0.30% (the `clk` tree above its leaf level, and 15 logic cells); RVT 88.3% | run 25, `make figures` |
-| idle standard-cell power | at most 15% of full load | 7.3% empty, 6.7% stalled | run 25, `make figures` |
-| flops behind clock gates | at least 90% | 94.5% | run 25, `make figures` |
-| clock tree (project's bound) | insertion 355.5 ps, skew 88.9 ps | 319.4 ps and 59.8 ps at SS, 228.4 ps and 43.1 ps at FF; `hclk` skew 43.2 ps at SS (run 23: 85.5 ps, bound 250 ps) | run 25, `make figures` |
-| planned size | 100,000 cells at most | 92,077 cells after synthesis with buffers and ties (signoff's `synth_cells`); 97,071 placed at run 25's sign-off (run 23: 101,138), of which 2,912 hold buffers (run 23: 6,156) | run 25 |
+| compute clock at SS, 0.63 V, 100 C | 888.8 ps, setup uncertainty 27 ps | met: setup slack +27.1 ps, routed and extracted | run 35, signoff |
+| hold at SS, TT and FF | 8 ps uncertainty | met: +32.3 ps at SS, +19.8 ps at TT, +8.3 ps at FF | run 35, signoff |
+| fabric clock | 2.5 ns, asynchronous | met at every corner | run 35, signoff |
+| scan shift | 200 MHz on both clocks | setup and hold met; every chain shifts in simulation | run 35, signoff and `make scan-sim` |
+| port registers near the mean clock arrival | 5% of the period (44 ps) | met: 21.9 ps at SS, 20.9 ps at TT, 20.6 ps at FF | run 35, signoff |
+| clock-pin slew | 60 ps at TT | met: 52.2 ps | run 35, signoff |
+| data slew | 320 ps at SS | met: 285.2 ps at SS, 258.2 ps at FF | run 35, signoff |
+| sustained throughput | at least 1.0 primitive per lane per cycle | 1.0 (`bench_cull_rate`); 2.000 descriptors per cycle on the slot-reuse stream | bench `test=workload` and `test=latency +then=slot_reuse` |
+| latency, descriptor to record | at most 13 cycles | 13 (`bench_latency_cycles`, judged by the goals check); 13 in each of the four slot-reuse probes | bench `test=latency +then=slot_reuse`, run 35 |
+| backlog drain | two records per cycle while no new record is written | 2.0 (`bench_drain_rate`) | bench `test=backpressure` |
+| outline | 1.25:1, long edges west and east, at most 43,600 um2 | 186.966 x 233.168 um (43,594 um2), the frozen outline; 49.2% routed | run 35, signoff and `make figures` |
+| routing layers | M1 to M7 signals, M8 and M9 supply | as set; signoff's routing and drc checks passed | run 35, signoff |
+| static IR drop | at most 2% per rail, 2 mW per macro | 0.99% (6.9 mV) | run 35, signoff |
+| standard-cell power at full load | at most 59.0 mW at TT (clock, sequential and combinational power) | met: 58.17 mW (9.54 + 21.41 + 27.22); release 3.0: 58.53 mW | run 35, signoff |
+| power at full load | estimate | 96.9 mW at TT, with 38.71 mW in the macros | run 35, signoff |
+| SLVT share | at most 35% of cells | 0.24% (the `clk` tree above its leaf level, and logic cells); RVT 83.1% | run 35, `make figures` |
+| idle standard-cell power | at most 15% of full load | 7.1% empty, 6.5% stalled | run 35, `make figures` |
+| flops behind clock gates | at least 90% | 94.6% | run 35, `make figures` |
+| clock tree (project's bound) | insertion 355.5 ps, skew 88.9 ps | 329.9 ps and 56.0 ps at SS, 235.0 ps and 39.9 ps at FF; `hclk` skew 42.7 ps at SS (bound 250 ps) | run 35, `make figures` |
+| planned size | 100,000 cells at most | 93,122 cells after synthesis with buffers and ties (signoff's `synth_cells`); 98,271 placed at run 35's sign-off (release 3.0: 97,071), 1,680 of them spare cells | run 35 |
 
 Timing, power and IR figures that involve the memories rest on their typical-only models and on 2 mW per macro,
-so they are estimates. Bench figures come from `make bench-check` and the sign-off of run 25; layout and timing
-figures from the sign-off of run 25, which equal those recorded from run 24 in `runs/signoff.csv`; the project's own
-figures from the scripts named. The records in `runs/` give the tool lines behind each figure, and
-`runs/24-reports.rst` the power split and the IR drop map of run 24, whose layout run 25 repeats
-(`runs/23-reports.rst`, `runs/19-reports.rst` and `runs/10-reports.rst` those of runs 23, 19 and 10).
+so they are estimates. Bench figures come from `make bench-check` and the sign-off of run 35; layout and timing
+figures from the sign-off of run 35; the project's own figures from the scripts named. The records in `runs/` give
+the tool lines behind each figure, and `runs/24-reports.rst` the power split and the IR drop map of run 24
+(`runs/23-reports.rst`, `runs/19-reports.rst` and `runs/10-reports.rst` those of runs 23, 19 and 10); no such
+excerpts were made for run 35.
 
 ## RTL freeze
 
@@ -110,8 +109,8 @@ The whole sign-off is
 which builds everything from a clean checkout to GDS (synthesis, scan, floorplan, placement, clock tree, routing,
 the routed ECO, filler cells, GDS), writes the hand-off views, runs the project's own scripts on the final layout,
 each with its bad-input case, and then `signoff run signoff/pcu.toml`, every check in both modes `func` and `shift`
-at SS, TT and FF. Run 25, the release run of 3.0, took 2 h 15 min on 8 threads from a clean checkout, of which
-45 min in detailed routing (35.2 GB at the peak) and 11 min for the sign-off itself. When a round of the ECO stops,
+at SS, TT and FF. Run 35, the release run of 4.0, took 2 h 21 min on 8 threads from a clean checkout to the GDS, of
+which 50 min in detailed routing (35.3 GB at the peak), and its sign-off takes about 18 min. When a round of the ECO stops,
 ends a reroute or its check with violations that it cannot hand to another attempt, or runs past `ECO_TIME_LIMIT`
 (120 min a round), the layout of the last round that finished goes on (the router's, if none did) and the step
 `eco-applied` fails; so does a last round that still changed nets.
@@ -173,7 +172,7 @@ only when the check fails on it.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the behavioural models of the macros |
-| `tb/` | the self-checking top-level testbench, twelve runs |
+| `tb/` | the self-checking top-level testbench, twelve runs, and `pcu_gate_tb.sv`, which wraps it to check the section clock gates in the idle windows |
 | `model/` | the bit-exact reference model, its unit tests and the case generator |
 | `tests/cases/` | generated stimulus and expected records, and the bad inputs of the project's own checks |
 | `constraints/` | the SDC, one file for the modes `func` and `shift` (and `flow`, the flow's own) |
@@ -181,33 +180,31 @@ only when the check fails on it.
 | `scripts/` | floorplan and chain check, scan shift and four-state simulations, figure scripts, CI and sign-off drivers |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review |
-| `runs/` | the run table, a record of each run that decided something, and the recorded sign-off figures |
+| `runs/` | the run table, a record of each run that decided something, the recorded sign-off figures, and the study scripts and the metal-only ECO trial, outside the build and CI: each study runs at the commit and on the layout that its record names, and `runs/29-trial/run.sh` on a release's layout at its release commit |
 
 ## Open items
 
-* Release 4.0 is not cut: no `make signoff` with the spare modules has passed. Run 33, `make signoff` from a clean
-  checkout of 54aceae, reached the same second ECO round as run 28d and was stopped in its reroute
-  (`runs/33-release-4.0.rst`). The trial of a metal-only ECO with
-  `[frozen]` in sign-off (`runs/29-trial/run.sh`), the layout picture with the spare modules, the record of the
-  sign-off figures and `doc/integration.rst`'s views for 4.0 wait for a passing run. The picture above is still run
-  24's.
-* The routed ECO's move of the late port-register gates (`flow/eco_ports.tcl`) is chosen on estimated parasitics of
-  the moved nets, and on run 28's layout the extraction read the scan link that it shortens 14 ps worse than that
-  estimate (+6.8 to -7.1 ps at FF); the move also loads a clock net in front of a record bank's gate (+3 ps at its
-  clock pin). The repair's hold buffers then bring reroutes of 60 to 80 nets, none of which came clean (runs 28, 28b,
-  28c, 28d). Not yet tried: moving those gates at the tree stage, where the tree stage's repair would buffer the
-  links and the router route them with everything else; at the tree stage these branches read about 28 ps over the
-  mean, after routing 47 to 62 ps.
-* Run 28's routed layout misses hold at FF before the ECO (-4.17 ps at `u_record_bank0_hi/ce_in`, whose gate hangs
-  behind the stand-in pair of free region 4 at the far end of tap `clk_h1_4`'s net, and -4.16 ps at a scan link).
-  The tree stage and global route repair hold to 12 ps on their estimates.
+* The routed ECO's move of late port-register gates (`flow/eco_ports.tcl`) is chosen on estimated parasitics of
+  the moved nets; on run 28's layout the extraction read the scan link that it shortens 14 ps worse than that
+  estimate, and the repair's hold buffers then brought reroutes that did not come clean (runs 28 to 33). Run 35
+  needed no move, since the tree stage now takes late free regions earlier (5bee2df); the threshold of 10 ps and the
+  15.5 ps that the bypass gains come from run 34's tree-stage study, and a layout that reads a branch more than
+  30 ps late after routing would still take the ECO's move.
+* The ECO's scratch reroute around the two slew buffers of run 35 came clean only in its fourth attempt: the router
+  keeps its spacing to the held wiring but not its corner-spacing rule, and each check adds the held nets beside
+  its violations. A fifth failed attempt stops the round.
+* The metal-only ECO trial (`runs/29-trial/run.sh`) ran on run 35's layout before its ECO was run again with the
+  reroute held to M2 to M7, not on release 4.0's final layout (`runs/35-slot-timing.rst`).
+* Mutant 12 (`|gather_valid` stuck at 1 in the cull section's wake) changes no port and is caught only by
+  `tb/pcu_gate_tb.sv`, which sign-off counts for coverage and mutants but not at a release, where the design's own
+  bench reads 29 of 30 mutants.
 * Run 28's 0.9 ps of hold at FF after the power swap did not come from the interface cells: with them in LVT the
   swap ended at the same 0.9 ps on the same layout (run 28b). Keeping them in LVT keeps the interface paths at
   77.8 ps or more at SS inside their budgets (run 26), for at most 0.110 mW against giving all 3,902 of them RVT
   (`runs/26-interface-power.tcl` on run 26's layout).
 
-* Hold at FF has 10.4 ps of margin in release 3.0 (run 23: 6.5 ps), since the ECO's RVT twins are slower at FF
-  too. Flat timing of a block within its top level can read hold inside the block some picoseconds worse than the
+* Hold at FF has 8.3 ps of margin in release 4.0 (release 3.0: 10.4 ps), on a scan link between two output
+  registers, since the ECO's RVT twins are slower at FF too. Flat timing of a block within its top level can read hold inside the block some picoseconds worse than the
   block alone. The tree stage still repairs hold to 12 ps, and at FF every buffered input of run 24 has 20.8 ps or
   more (run 23: 6.5 ps or more), so each delay cell gives more than its path lacks.
 * The tree stage's hold repair uses the kit's delay cells, which the platform bars with every `*xp*` cell: run 24
@@ -229,7 +226,9 @@ only when the check fails on it.
   aimed at first: the cells beside the record banks' outer corners lie up to 25.5 um from a module in run 26.
 * Two repeats that this work added are not shared yet (`duplicates --change`): the power swap's walks forward from
   the `geo_` inputs and back from the `rast_` outputs (`interface_cells` in `flow/eco_setup_vt.tcl`), and the test
-  of a free spare cell in `flow/metal_eco.tcl` and `scripts/spare_report.tcl`.
+  of a free spare cell in `flow/metal_eco.tcl` and `scripts/spare_report.tcl`. The testbench's `restart_run`, which
+  puts every stream, record and window variable back before a second test, repeats their start values in runs of
+  the same shape.
 * The metal-only ECO stage has run on the small test design and on run 26's layout; its scratch
   route's handling of a pin without access, of violations between two rerouted nets and of antenna repair has
   not run there, and it adds no diode (ASAP7 has no antenna rules, and the stage's `check_antennas` report is not
@@ -239,7 +238,7 @@ only when the check fails on it.
   commit 042e4f6. The RTL is frozen and was not changed for them.
 * The ECO's power swap takes the RVT twin back from every cell of a pass whose own slack falls under 30 ps. Its five
   passes took about 12 minutes of run 24's first ECO round, and the last two floors gave only 1,956 cells.
-* Data slew reaches 295.8 ps at SS against 320 ps (run 24; run 23: 305.7 ps at FF).
+* Data slew reaches 285.2 ps at SS against 320 ps (run 35; run 24: 295.8 ps).
 * While it resizes, the ECO estimates each net that it changes from placement, and the extraction has read the
   worst endpoint 4.8 to 12.7 ps later (runs 14, 15 and 19). Aiming the resizing at 16 ps (run 20) rerouted 81 to
   129 nets, whose check did not come clean. Setup is now repaired first by SLVT twins, which reroute nothing, and
