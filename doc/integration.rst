@@ -398,7 +398,9 @@ master on an ``hclk`` edge and used directly as the fabric domain's synchronous 
 
 These lengths hold with either clock at its rated frequency or slower, in any ratio. After both resets have ended,
 the fabric side copies the 18 configuration registers into the compute domain. At the rated clocks and with no
-traffic this takes up to 358 ``clk`` cycles, and the geometry ready outputs stay low until the copy has finished.
+AHB access this takes up to 556 ``clk`` cycles from the end of the later reset, at any phase of the two clocks (141
+``hclk`` and 159 ``clk`` cycles with every synchronizer taking three edges), and the geometry ready outputs stay
+low until the copy has finished.
 While a domain is in reset its ports take nothing: the geometry ready outputs are low, no record is offered, and an
 AHB access that needs the compute domain ends with ERROR.
 

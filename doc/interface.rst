@@ -69,9 +69,11 @@ What each reset does:
    * - either reset ends
      - Once both domains are out of reset, the fabric side copies the whole configuration (18 registers) into the
        shadows, one register per handshake. When the last one has arrived, the shadows are valid, dispatch resumes
-       and the geometry ready outputs may rise. At the rated clocks and with no traffic, the copy takes up to 358 ``clk`` cycles from the end of the later
-       reset to the rise of the geometry ready outputs (345 to 358 in simulation), about 7 ``hclk`` cycles per
-       register.
+       and the geometry ready outputs may rise. At the rated clocks and with no AHB access, the copy takes up to
+       556 ``clk`` cycles from the end of the later reset to the rise of the geometry ready outputs, at any phase
+       of the two clocks. That bound is 141 ``hclk`` and 159 ``clk`` cycles with every synchronizer taking three
+       edges: 5 ``hclk`` cycles to the first request, 8 ``hclk`` and 9 ``clk`` cycles for each of the first 17
+       registers, and 6 ``clk`` cycles from the last request to the ready outputs.
 
 No port accepts a transfer while the logic behind it is in reset: the geometry ready outputs are low, no record
 is offered, and an AHB access that needs the compute domain while it is in reset ends with ERROR.
@@ -402,7 +404,8 @@ Registers
      - ``CONTROL``
      - RW
      - 0x00000001
-     - bit 0 ``ENABLE``: the geometry ports may take beats; work already taken completes
+     - bit 0 ``ENABLE``: the geometry ports may take beats; work already taken completes. After a write of 0 ends,
+       each port may still take a beat at the next ``clk`` edge.
    * - 0x004
      - ``CULL_MODE``
      - RW
