@@ -492,14 +492,12 @@ keeping the base layers, the pins and the outline against the release layout, an
 as the netlist for the equivalence check. For the top level only metal and via masks change; the outline, the pins
 and the abstract LEF stay as released, and the netlist, parasitics and timing views are written anew. A change that
 needs more cells of a kind than a module's reach holds, a new port or a new clock takes a base-layer release.
-The trial of ``runs/29-trial/run.sh`` ran on run 35's layout as it stood before its ECO was run again with the
-reroute held to M2 to M7 (``runs/35-slot-timing.rst``): the RTL change inverts ``CULL_MODE.BACK`` at the lanes, and
-the stage put the inverter into ``spare_x03y02_inv_0``, 12.1 um from its connections, and rerouted 4 nets with every
-other net held. Sign-off of the result against that layout passed frozen (base layers, pins and outline), equiv,
-rtl, structure, lvs, drc, slack, clocks and the other layout and timing checks. The bench and every check that runs
-it (gatesim, coverage, mutants, power, ir) failed, as they must for a change of function that the testbench's
-reference model does not make, and routing failed on the one net of that layout above M7, which the ECO had left
-before the change. The trial has not been run on release 4.0's final layout.
+The trial of ``runs/29-trial/run.sh`` ran on release 4.0's final layout (``runs/35-slot-timing.rst``): the RTL
+change inverts ``CULL_MODE.BACK`` at the lanes, and the stage put the inverter into ``spare_x03y02_inv_0``, 12.1 um
+from its connections, and rerouted 4 nets with every other net held. Sign-off of the result against that layout
+passed frozen (base layers, pins and outline), equiv, rtl, structure, lvs, drc, routing, slack, clocks and the other
+layout and timing checks. The bench and every check that runs it (gatesim, coverage, mutants, power, ir) failed, as
+they must for a change of function that the testbench's reference model does not make.
 
 Supply
 ------

@@ -154,6 +154,14 @@ checks; the bench failed, and with it gatesim, coverage, mutants, power and ir, 
 function that the testbench's reference model does not make, and routing failed on net9915, which the change had
 not touched.
 
+The trial ran again on release 4.0's final layout (run 35's results after its ECO at 43bdbb0), in a clean clone of
+43bdbb0 with a build folder of its own, 27 min in all. ``make metal-eco`` put the inverter into the same
+``spare_x03y02_inv_0``, 12.1 um from its connections; the reroute's first check found 2 violations, one net beside
+them was rerouted as well, and the second check found none, so 4 nets were rerouted with every other net held. Its
+sign-off (``SIGNOFF FAIL pcu-trial``, 21 passed) passed frozen, equiv, rtl, structure, lvs, drc, routing, slack,
+clocks and the other layout and timing checks. The bench (0 of 12), gatesim (0 of 24), coverage, mutants, power
+and ir failed, as they must for a change of function that the testbench's reference model does not make.
+
 Not run for run 35: the by-cause power and hold studies of earlier runs, and the report excerpts of
 ``runs/24-reports.rst``.
 

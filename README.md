@@ -193,8 +193,6 @@ only when the check fails on it.
 * The ECO's scratch reroute around the two slew buffers of run 35 came clean only in its fourth attempt: the router
   keeps its spacing to the held wiring but not its corner-spacing rule, and each check adds the held nets beside
   its violations. A fifth failed attempt stops the round.
-* The metal-only ECO trial (`runs/29-trial/run.sh`) ran on run 35's layout before its ECO was run again with the
-  reroute held to M2 to M7, not on release 4.0's final layout (`runs/35-slot-timing.rst`).
 * Mutant 12 (`|gather_valid` stuck at 1 in the cull section's wake) changes no port and is caught only by
   `tb/pcu_gate_tb.sv`, which sign-off counts for coverage and mutants but not at a release, where the design's own
   bench reads 29 of 30 mutants.
